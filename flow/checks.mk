@@ -30,7 +30,7 @@ endef
 
 # ---------------------------------------------------------------- clock tree
 clock-report: $(CHECK_DATABASE)
-	$(call run_check,clock_report.log,MARAPI_DATABASE=$(CHECK_DATABASE) MARAPI_PARASITICS=$(CHECK_PARASITICS) \
+	$(call run_check,clock_report.log,MARAPI_FINAL=$(CHECK_DATABASE) MARAPI_PARASITICS=$(CHECK_PARASITICS) \
 	    MARAPI_CLOCK_WORK=$(CHECKS_DIR)/clock_tree openroad -exit -no_init -threads 2 scripts/clock_tree_report.tcl)
 
 # ---------------------------------------------------------------- cell flavours

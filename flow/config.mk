@@ -94,9 +94,20 @@ export MIN_CLK_ROUTING_LAYER = M5
 # insertion delay from the southwest corner low. On the placed netlist of run r06,
 # with placement parasitics at SS, the LVT list BUFx12f, BUFx8 and BUFx4
 # reached the registers at 339 to 459 ps; this one at 265 to 370 ps.
+# -balance_levels keeps the number of levels above the clock gates alike.
+# The SRAM clock pins are taken off the builder and hung on the register
+# tree after it (clock_tree.tcl), each on a buffer of its own.
 export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE       = 30
 export CTS_CLUSTER_DIAMETER   = 60
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                                -buf_list {$(CTS_BUF_LIST)}
+export MARAPI_CTS_SRAM_BUFFER = BUFx12f_ASAP7_75t_SL
+export MARAPI_CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
+export MARAPI_CTS_TOLERANCE    = 8
+export MARAPI_CTS_LEAF_SPAN    = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(MARAPI_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(MARAPI_FLOW)/cts_post.tcl

@@ -16,8 +16,14 @@ proc setting {name default} {
 }
 
 # ---------------------------------------------------------------- settings
-set database   [file normalize [setting MARAPI_DATABASE build/flow/results/asap7/marapi_ec/base/6_final.odb]]
+# The extracted SPEF names instances as the sign-off command's own copy of
+# the layout does (layout/final.odb beside parasitics/). Read into the flow's
+# database, 417 clock nets of run r07 whose names hold an escaped '/' found
+# no parasitics, so the routed check reads that copy, and fails if it is
+# older than the flow's final database.
 set parasitics [file normalize [setting MARAPI_PARASITICS build/signoff/marapi_ec/parasitics]]
+set final      [file normalize [setting MARAPI_FINAL build/flow/results/asap7/marapi_ec/base/6_final.odb]]
+set database   [file normalize [setting MARAPI_DATABASE [file join [file dirname $parasitics] layout final.odb]]]
 set work       [file normalize [setting MARAPI_CLOCK_WORK build/own_checks/clock_tree]]
 set platform   [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]
 
@@ -199,9 +205,14 @@ if {![file exists $database]} {
     puts "FAIL $database does not exist"
     exit 1
 }
+# MARAPI_FINAL=none leaves the date check out, for a trial database.
+if {$final ne [file normalize none] && [file exists $final] && [file mtime $database] < [file mtime $final]} {
+    puts "FAIL $database is older than $final: run the sign-off command on the final database first"
+    exit 1
+}
 file mkdir $work
 
-puts "database   [setting MARAPI_DATABASE build/flow/results/asap7/marapi_ec/base/6_final.odb]"
+puts "database   $database"
 puts "parasitics [setting MARAPI_PARASITICS build/signoff/marapi_ec/parasitics]"
 puts ""
 puts [format "%-7s %-11s %-34s %6s %13s %8s %14s  %s" \
