@@ -367,7 +367,9 @@ accepts the next transfer. Until the first load after a core reset,
 
 The outline is set at the first synthesis from 52% utilisation (cells and
 macros over the core) and an aspect ratio of 1.3 wide, and is frozen at RTL
-freeze. Each macro is 33.25 x 84 um with all its signal pins on one 84 um
+freeze. The RTL is frozen at commit 4486d0d. The frozen outline is a die of
+248.292 x 191.97 um (47,664.6 um2) around a core of 243.972 x 187.65 um
+(45,781.3 um2), with a margin of 2.16 um on every side. Each macro is 33.25 x 84 um with all its signal pins on one 84 um
 edge on M4 and its supply stripes on M4. M4 routes horizontally only, so
 every macro stands upright (R0, MX, MY or R180) with its pin edge vertical,
 and M5 straps cross its supply stripes.
@@ -405,6 +407,19 @@ with the register tree. Insertion delay is the latest arrival of the rising
 clock edge at a register or SRAM clock pin, counted from the clk_core pin,
 with the 5% derate. Skew is the spread of those arrivals. Both are measured
 at SS, TT and FF in both modes on the routed block.
+
+The tree builder puts the SRAM clock pins and the clock gates on a macro
+tree that it balances against the register tree only at its root. The flow
+therefore takes the six SRAM clock pins off the builder and, once the tree
+is built, gives each its own buffer at the level of the leaf buffers, fed
+from the net that feeds the nearest leaf buffer of the ungated tree. Leaf
+nets that span more than 50 um (half perimeter) are split in two. Each clock
+gate, and then each leaf driver within its own gated branch, is moved to an
+earlier net or given a delay buffer until the median arrival of its sinks
+is within 8 ps of the median of all sinks.
+
+The block is one flat hard macro with no partition inside it, so sign-off
+times it flat and no timing across a hierarchy of partitions applies.
 
 The grid has M1 and M2 rails, M5 and M6 straps (which reach the macros' M4
 pins), M7 straps, and M8 and M9 straps at the chip grid's pitch with the

@@ -23,6 +23,7 @@ r05     89a44ad     detailed route,     +0.2       0           +15.0     0      
 r06     294076f     GDS, full sign-off  -21.2      -0.132      +5.7      0          0       8,587
 r07     6d27f40     GDS, sign-off       +12.2      0           +7.8      0          0       8,551
                     timing only
+r08     8d8c8b3     GDS, full sign-off  +0.4       0           +7.9      0          0       8,439
 ======= =========== =================== ========== =========== ========= ========== ======= ===============
 
 Run r02 was placed from the working tree of commit 6a060bf, with the tap
