@@ -13,6 +13,12 @@ RESULTS    := $(WORK_HOME)/results/asap7/marapi_ec/base
 LOGS       := $(WORK_HOME)/logs/asap7/marapi_ec/base
 STAMPS     := $(WORK_HOME)/stamps
 
+# The last repairs on the routed database (flow/eco.tcl) write the flow's
+# eco variant, whose finished database is the block's final one.
+ECO_VARIANT := eco
+FINAL      := $(WORK_HOME)/results/asap7/marapi_ec/$(ECO_VARIANT)
+ECO_LOGS   := $(WORK_HOME)/logs/asap7/marapi_ec/$(ECO_VARIANT)
+
 ifndef MARAPI_RTL
 MARAPI_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
@@ -36,6 +42,7 @@ PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_check.tcl
 CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree.tcl flow/scan_restitch.tcl flow/margins.tcl
 ROUTE_INPUTS     = constraints/marapi_ec_func.sdc flow/margins.tcl
 FINAL_INPUTS     = flow/final_pre.tcl
+ECO_INPUTS       = flow/eco.tcl flow/eco_route.tcl flow/margins.tcl flow/final_pre.tcl
 
 # Sections of flow/config.mk by their ruled titles, so that a stage reruns
 # only when its own settings change.
@@ -47,6 +54,7 @@ PLACE_CONFIG     = placement
 CTS_CONFIG       = clock.tree repair closure.margins
 ROUTE_CONFIG     = routing repair closure.margins
 FINAL_CONFIG     = reports
+ECO_CONFIG       = routing repair closure.margins reports
 
 # A stamp holds the checksums of a stage's inputs and settings. It is
 # rewritten only when they change, so a stage reruns on content, not dates.
@@ -57,9 +65,9 @@ define stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final outline check-floorplan early image clean FORCE
+.PHONY: all synth floorplan place cts route final eco outline check-floorplan early image clean FORCE
 .PHONY: test ci signoff views
-all: final
+all: eco
 
 FORCE:
 
@@ -75,6 +83,8 @@ $(STAMPS)/route.sum: $(RESULTS)/4_cts.odb $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_CONFIG),$(DONT_USE_CELLS))
 $(STAMPS)/final.sum: $(RESULTS)/5_route.odb $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_CONFIG),$(DONT_USE_CELLS))
+$(STAMPS)/eco.sum: $(RESULTS)/6_final.odb $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_CONFIG),$(DONT_USE_CELLS))
 
 # ---------------------------------------------------------------- stages
 synth: $(RESULTS)/1_synth.odb
@@ -104,6 +114,22 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sum
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-finish do-gds
 
+# The repair and the routing of the eco variant, each in a session of its
+# own, then its finishing and GDS. The flow's run target pipes the log, so
+# success is read from the databases being written.
+eco: $(FINAL)/6_final.gds
+$(FINAL)/5_route.odb: $(STAMPS)/eco.sum
+	rm -f $(FINAL)/5_4_eco_repair.odb $(FINAL)/5_4_eco.guide $(FINAL)/5_route.odb $(FINAL)/5_route.sdc
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" FLOW_VARIANT=$(ECO_VARIANT) \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco MARAPI_ECO_INPUT=../base/6_final run
+	test -s $(FINAL)/5_4_eco_repair.odb -a -s $(FINAL)/5_4_eco_repair.sdc
+	grep -E '^eco' $(ECO_LOGS)/5_4_eco.log
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" FLOW_VARIANT=$(ECO_VARIANT) \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run
+	test -s $(FINAL)/5_route.odb -a -s $(FINAL)/5_route.sdc
+$(FINAL)/6_final.gds: $(FINAL)/5_route.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
+
 # ---------------------------------------------------------------- verification
 SIGNOFF = signoff run signoff/marapi_ec.toml -j $(NUM_CORES)
 
@@ -121,7 +147,7 @@ ci: test check-floorplan early
 # The whole sign-off of a clean checkout, every stage rebuilt as needed.
 # The views are built from a first extraction run, so that the sign-off
 # run can compare the committed LEF and timing models with them.
-signoff: $(RESULTS)/6_final.gds
+signoff: $(FINAL)/6_final.gds
 	status=0; \
 	$(SIGNOFF) --only parasitics --out $(FLOW_DIR)/../signoff-extraction || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_PARASITICS=$(FLOW_DIR)/../signoff-extraction/parasitics || status=1; \

@@ -7,8 +7,8 @@ CHECKS_DIR ?= $(FLOW_DIR)/../own_checks
 # The final database and netlist by default. A trial database or netlist
 # can be named on the command line, for example CHECK_NETLIST=.../4_cts.odb
 # for the scan shift simulation.
-CHECK_DATABASE   ?= $(RESULTS)/6_final.odb
-CHECK_NETLIST    ?= $(RESULTS)/6_final.v
+CHECK_DATABASE   ?= $(FINAL)/6_final.odb
+CHECK_NETLIST    ?= $(FINAL)/6_final.v
 
 # Extraction of the last sign-off run of make signoff, whose output folder
 # is not the command's default one.
@@ -21,8 +21,11 @@ OWN_CHECKS = clock-report slvt-share scan-shift reset-xcheck-netlist floorplan-f
 
 .PHONY: $(OWN_CHECKS) own-checks
 
-# The final stage writes the database and the netlist ahead of its GDS.
+# The final stage writes the database and the netlist ahead of its GDS, in
+# the base flow and in its eco variant.
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.v: $(RESULTS)/6_final.gds
+	@test -f $@
+$(FINAL)/6_final.odb $(FINAL)/6_final.v: $(FINAL)/6_final.gds
 	@test -f $@
 
 # Runs a check with its log under CHECKS_DIR, prints the log and keeps the

@@ -10,7 +10,8 @@
 #   0. clone clock gates whose registers are spread wide (before the tree);
 #   1. take the SRAM clock pins off the builder and hang each one on the
 #      register tree at leaf level after it;
-#   2. split leaf nets that span too far (the slow clock pins of r07);
+#   2. give the sinks left on upper tree nets a leaf of their own, and
+#      split leaf nets that span too far (the slow clock pins of r07);
 #   3. move or delay each clock gate until its registers sit at the median
 #      arrival of the free registers;
 #   4. do the same for each leaf driver, within its own gated branch.
@@ -207,6 +208,60 @@ proc marapi_cts_hang_srams {port master} {
         puts [format "clock tree: %s/clk on %s, fed from %s beside leaf %s (%.1f um away)" \
             $name [$buffer getName] [$feed getName] [$best getName] [marapi_cts_um $best_distance]]
     }
+}
+
+# ---------------------------------------------------------------- sinks on upper nets
+# The tree builder leaves some registers on nets that also feed further tree
+# buffers. On run r11 one register was left on clknet_3_3_0_clk_core_regs,
+# an upper net of 146 um with ten other loads (leaf buffers, delay buffers
+# and a dummy load), and its clock pin reached 87.7 ps of slew at TT
+# against 60 ps, the worst of the block. Each such net hands its sinks to
+# a copy of its driver placed at their centre, so that they become a leaf
+# of their own, which the split and the balancing below then treat like
+# any other.
+proc marapi_cts_lift_sinks {port} {
+    set block [marapi_cts_block]
+    set nets [marapi_cts_context_nets $port]
+    set lifted 0
+    set index 0
+    dict for {name entry} $nets {
+        lassign $entry net time context
+        if {$context eq "weak"} continue
+        set driver [marapi_cts_driver $net]
+        if {$driver eq ""} continue
+        set buffer [$driver getInst]
+        if {![marapi_cts_is_buffer $buffer]} continue
+        set sinks {}
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[marapi_cts_is_sink $iterm]} {
+                lappend sinks $iterm
+            } elseif {![marapi_cts_is_dummy [$iterm getInst]]} {
+                incr others
+            }
+        }
+        if {!$others || ![llength $sinks]} continue
+        set copy [odb::dbInst_create $block [$buffer getMaster] "clkbuf_lift_$index"]
+        set out [odb::dbNet_create $block "clknet_lift_$index"]
+        incr index
+        $out setSigType CLOCK
+        [$copy findITerm A] connect $net
+        [$copy findITerm Y] connect $out
+        set points {}
+        foreach sink $sinks {
+            lappend points [marapi_cts_point $sink]
+            $sink disconnect
+            $sink connect $out
+        }
+        lassign [marapi_cts_centre $points] cx cy
+        $copy setLocation [expr {round($cx)}] [expr {round($cy)}]
+        $copy setPlacementStatus PLACED
+        incr lifted [llength $sinks]
+        puts [format "clock tree: %d sinks of %s (with %d tree loads) moved to %s" \
+            [llength $sinks] [$net getName] $others [$copy getName]]
+    }
+    puts "clock tree: $lifted sinks lifted off upper nets onto $index new leaves"
 }
 
 # ---------------------------------------------------------------- clock gates
@@ -722,8 +777,8 @@ proc marapi_cts_split_pass {port max_um pass} {
             set half [expr {[llength $order] / 2}]
             set first [lrange $order 0 [expr {$half - 1}]]
             set second [lrange $order $half end]
-            set copy [odb::dbInst_create $block [$buffer getMaster] "clkbuf_split_${pass}_$index"]
-            set out [odb::dbNet_create $block "clknet_split_${pass}_$index"]
+            set copy [odb::dbInst_create $block [$buffer getMaster] "clkbuf_split_${port}_${pass}_$index"]
+            set out [odb::dbNet_create $block "clknet_split_${port}_${pass}_$index"]
             incr index
             $out setSigType CLOCK
             [$copy findITerm A] connect [[$buffer findITerm A] getNet]

@@ -135,6 +135,13 @@ export SETUP_SLACK_MARGIN = 0
 # the top level.
 export MARAPI_SETUP_MARGIN  = 12
 export MARAPI_HOLD_MARGIN   = 14
+# Slew: on run r11 the nets that global route repaired to within 2.9 ps of
+# the 320 ps limit (317 ps) reached up to 378.6 ps after extraction, 19%
+# more: long nets driven by small cells (an INVx1 over 106 um, a BUFx6f to
+# 67 loads). Repair aims 20% below the slew limit and 10% below the
+# capacitance limit, where the largest load read 73% of its limit.
+export MARAPI_SLEW_MARGIN   = 20
+export MARAPI_CAP_MARGIN    = 10
 export PRE_GLOBAL_ROUTE_TCL = $(MARAPI_FLOW)/margins.tcl
 
 # ---------------------------------------------------------------- reports

@@ -6,7 +6,7 @@ IMAGE_DIR ?= $(FLOW_DIR)/../picture
 
 # The final database by default. Another run's database can be named on the
 # command line, and then the flow's results are neither needed nor rebuilt.
-IMAGE_DATABASE ?= $(RESULTS)/6_final.odb
+IMAGE_DATABASE ?= $(FINAL)/6_final.odb
 
 IMAGE_OUT := $(abspath $(IMAGE_DIR))
 

@@ -7,4 +7,9 @@
 # flow's parasitics and the sign-off extraction.
 set ::env(SETUP_SLACK_MARGIN) $::env(MARAPI_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN)  $::env(MARAPI_HOLD_MARGIN)
+# repair_design keeps slew and capacitance this share (percent) below the
+# limits, for the gap between the estimates and the extraction.
+set ::env(SLEW_MARGIN) $::env(MARAPI_SLEW_MARGIN)
+set ::env(CAP_MARGIN)  $::env(MARAPI_CAP_MARGIN)
+puts "repair margins: slew $::env(SLEW_MARGIN)%, capacitance $::env(CAP_MARGIN)%"
 puts "repair margins: setup $::env(SETUP_SLACK_MARGIN) ps, hold $::env(HOLD_SLACK_MARGIN) ps"

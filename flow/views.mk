@@ -6,9 +6,9 @@ VIEWS_DIR ?= $(FLOW_DIR)/../views
 
 # The final database, netlist and GDS by default. Another run's files can be
 # named on the command line, as for the checks.
-VIEWS_DATABASE   ?= $(RESULTS)/6_final.odb
-VIEWS_NETLIST    ?= $(RESULTS)/6_final.v
-VIEWS_GDS        ?= $(RESULTS)/6_final.gds
+VIEWS_DATABASE   ?= $(FINAL)/6_final.odb
+VIEWS_NETLIST    ?= $(FINAL)/6_final.v
+VIEWS_GDS        ?= $(FINAL)/6_final.gds
 
 # Extraction of the last sign-off run and the command's copy of the layout
 # that it was extracted from.

@@ -1,0 +1,145 @@
+# ============================================================================
+# eco.tcl : last repairs on the routed database, with extracted parasitics
+# ============================================================================
+#
+# The tree and global route stages repair against estimates. After detailed
+# routing the extraction reads some nets worse: on run r11, 146 pins over
+# the 320 ps slew limit that global route had left at most 317 ps, and
+# setup misses on a few high fan-out startpoints. This stage reads the
+# routed database of the base flow, extracts it as the sign-off command
+# does, repairs slew, capacitance, setup and hold against that extraction,
+# places only what the repair added or resized, and marks for routing only
+# the nets that changed; eco_route.tcl routes them. The result is the
+# routed database of the eco flow variant, which the flow's finishing stage
+# then takes as its own.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(MARAPI_ECO_INPUT).odb $::env(MARAPI_ECO_INPUT).sdc
+set_propagated_clock [all_clocks]
+# The stage scripts of the flow bar these cells themselves; so must this one.
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+source [file join [file dirname [file normalize [info script]]] margins.tcl]
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- extraction
+# Via resistances in ohms, as the platform's parasitics file gives them
+# (kilo-ohms there) and as the sign-off extraction sets them on the cut
+# layers before it extracts.
+proc marapi_eco_extract {name} {
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file join $::env(RESULTS_DIR) $name.spef]
+    write_spef $spef
+    read_spef $spef
+}
+
+proc marapi_eco_figures {title} {
+    set slew 0
+    set cap 0
+    sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    foreach line [split $text "\n"] {
+        if {[regexp {\(VIOLATED\)} $line]} { incr slew }
+    }
+    # The timer's own unit is the second.
+    puts [format "eco %s: setup %.1f ps (%.1f ps total), hold %.1f ps, %d slew and capacitance pins over their limits" \
+        $title [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+        [expr {[sta::worst_slack_cmd min] * 1e12}] $slew]
+}
+
+# ---------------------------------------------------------------- before
+# Each net is known by the pins it joins, and each instance by its master
+# and location, so that the nets to route again can be found afterwards.
+proc marapi_eco_net_key {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+proc marapi_eco_signal {net} {
+    return [expr {[$net getSigType] ni {POWER GROUND}}]
+}
+
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {[marapi_eco_signal $net]} { dict set nets_before [$net getName] [marapi_eco_net_key $net] }
+}
+set insts_before [dict create]
+foreach inst [$block getInsts] {
+    dict set insts_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+marapi_eco_extract 6_eco_before
+marapi_eco_figures "before repair"
+
+# ---------------------------------------------------------------- repair
+remove_fillers
+global_route -start_incremental
+
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+marapi_eco_figures "after repair, extracted nets kept where unchanged"
+
+# Only new and resized cells move in legalisation.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $insts_before $name]} continue
+    if {[lindex [dict get $insts_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# ---------------------------------------------------------------- nets to route again
+set changed_insts 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq $now} continue
+    incr changed_insts
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [marapi_eco_signal $net]} { dict set touched [$net getName] 1 }
+    }
+}
+foreach net [$block getNets] {
+    if {![marapi_eco_signal $net]} continue
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [marapi_eco_net_key $net]} {
+        dict set touched $name 1
+    }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+puts "eco: $changed_insts instances added, resized or moved; $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Detailed routing, which needs some 20 GB of its own, runs in a fresh
+# session (eco_route.tcl) from the database written here, with the new
+# guides. The extraction's resistors and capacitors are dropped from it.
+foreach net [$block getNets] { $net destroyParasitics }
+write_guides $::env(RESULTS_DIR)/5_4_eco.guide
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_repair.sdc
+
