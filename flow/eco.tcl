@@ -8,8 +8,8 @@
 # setup misses on a few high fan-out startpoints. This stage reads the
 # routed database of the base flow, extracts it as the sign-off command
 # does, repairs slew, capacitance, setup and hold against that extraction,
-# places only what the repair added or resized, and marks for routing only
-# the nets that changed; eco_route.tcl routes them. The result is the
+# places only what the repair added or resized, and removes the wires for
+# eco_route.tcl to route again from the guides. The result is the
 # routed database of the eco flow variant, which the flow's finishing stage
 # then takes as its own.
 
@@ -123,15 +123,19 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
+# Only the changed nets' wires were removed at first. On run r12 the
+# detailed router then broke off on nets that the repair had not touched
+# (checkConnectivity break on cfg_addr[9], then a crash), so every signal
+# and clock wire is removed and the router works from the guides.
+set changed_nets [llength [dict keys $touched]]
 set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
+foreach net [$block getNets] {
+    if {![marapi_eco_signal $net]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr rerouted
 }
-puts "eco: $changed_insts instances added, resized or moved; $rerouted nets to route again"
+puts "eco: $changed_insts instances added, resized or moved; $changed_nets nets changed; $rerouted nets to route again from their guides"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 

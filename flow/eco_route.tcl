@@ -3,7 +3,7 @@
 # ============================================================================
 #
 # Reads the database that eco.tcl wrote, in a session of its own, routes
-# the nets whose wires it removed, places the fillers again and writes the
+# its nets from their guides, places the fillers again and writes the
 # routed database of the eco flow variant. Its timing is read by the
 # finishing stage's extraction and by the sign-off command.
 
