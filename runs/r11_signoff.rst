@@ -89,6 +89,15 @@ Clock slew. Eight registers hang on an upper register-tree net that spans
 146 um, which the leaf split (now only above 70 um) and the balancing left
 in place.
 
+Two of these readings were later measured and found wrong
+(runs/r12_signoff.rst, section 3). The re-stitched chains are no longer
+than placement's: the distance between linked flip-flops sums to
+34,578 um against 34,218 um before re-stitching, so they do not explain
+the wire length. The slew misses are long nets driven by small cells that
+global route left within 3 ps of the limit. And clknet_3_3_0_clk_core_regs
+carries one register, not eight; its other ten loads are tree buffers and
+a dummy load, and the other pins over the limit lie on other nets.
+
 Intermediate databases. After the recording run, a later ``make`` call in
 the same build folder began to rebuild the tree and route stages because
 its stamps named other paths; it was stopped. The final database, GDS,
