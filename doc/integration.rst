@@ -30,18 +30,18 @@ clk_cfg   250 MHz   register port                      none
 
 Insertion delay is the latest arrival of the rising edge at a register or
 SRAM clock pin, counted from the clk_core pin with the 5% derate, and skew is
-the spread of those arrivals. The project's clock report of run r11 measures
+the spread of those arrivals. The project's clock report of run r12 measures
 them on the final layout and the sign-off extraction of the same run, over
 8,222 sinks. Both modes give the same figures, which are listed in the
-following table. At SS the insertion delay of run r11 is 0.2 ps over its
+following table. At SS the insertion delay of run r12 is 4.3 ps over its
 limit.
 
 ====== ==================== =========
 Corner Insertion delay (ps) Skew (ps)
 ====== ==================== =========
-SS     350.2                71.4
-TT     274.9                50.4
-FF     244.1                47.9
+SS     354.3                64.3
+TT     272.2                42.9
+FF     234.6                37.9
 ====== ==================== =========
 
 Each reset is asserted asynchronously and released synchronously inside the
@@ -85,33 +85,33 @@ the drops of the levels add.
 4.2 Power
 ---------
 
-The power of run r11 is that of the sign-off command on the final netlist
+The power of run r12 is that of the sign-off command on the final netlist
 with its extracted parasitics, at TT in the functional mode. The activity is
 taken from the testbench's workload run (``+test=workload``), in which the
 inputs are valid every cycle and ``out_tready`` stays high, with clk_core at
 0.976 ns and clk_cfg at 4 ns over 9,231.5 ns. The run annotates every one of
-the 210,737 pins, clock pins included, so gated clocks count. It has no cell
+the 211,947 pins, clock pins included, so gated clocks count. It has no cell
 delays, so glitch power is not counted. The power is given in the following
 table.
 
 ================================ ==========
 Part                             Power (mW)
 ================================ ==========
-Clock tree                       11.11
-Flip-flops                       8.19
-Logic                            9.97
-SRAMs, six                       47.78
-Total                            77.05
+Clock tree                       11.16
+Flip-flops                       8.18
+Logic                            10.06
+SRAMs, six                       47.79
+Total                            77.18
 ================================ ==========
 
 The specification counts each SRAM at 5 mW. These 30.00 mW are added to the
-17.78 mW of the SRAMs' Liberty view in the SRAM figure. Leakage is 0.90 mW of the
-total, and the workload run takes 711.3 nJ.
+17.79 mW of the SRAMs' Liberty view in the SRAM figure. Leakage is 0.90 mW of the
+total, and the workload run takes 712.5 nJ.
 
 4.3 Static drop
 ---------------
 
-The static drop of run r11 is that of the sign-off command at the power of
+The static drop of run r12 is that of the sign-off command at the power of
 section 4.2, with ideal supplies on the M9 supply pins (10 VDD and 11 VSS
 straps). The drops are given in the following table, with the share of the
 block's 2% that they take.
@@ -119,8 +119,8 @@ block's 2% that they take.
 ====== =============== ===== =============
 Rail   Drop of 0.7 V   mV    Share of 2%
 ====== =============== ===== =============
-VDD    0.80%           5.59  40%
-VSS    0.71%           4.95  35%
+VDD    0.80%           5.62  40%
+VSS    0.75%           5.22  37%
 ====== =============== ===== =============
 
 5 Test
@@ -134,9 +134,9 @@ The scan flip-flop of the kit has only an inverted output, so every stage of
 a chain inverts, and a chain's output is true or inverted according to its
 length and the inverters that the flow added between its stages.
 
-The project's scan shift check of run r11 traces the chains in the final
+The project's scan shift check of run r12 traces the chains in the final
 netlist and shifts a pattern through each of them at 200 MHz. Every chain
-passes. The chains of run r11 are given in the following table, where the
+passes. The chains of run r12 are given in the following table, where the
 output is the bit at ``scan_out`` against the bit shifted in at ``scan_in``.
 
 ===== ======== ========== ===========
@@ -181,10 +181,10 @@ signed-off run and from the sign-off command's extraction of it, into
 line, and the flow is then not rebuilt. The abstract and the three timing
 models are also committed under ``views/`` by ``make views-update``, and the
 sign-off command compares the committed files with a fresh build. The
-figures in this section are of the views of run r11. Run r11 has not passed
-sign-off (its setup slack at SS is -71.4 ps inside the block), so its views
+figures in this section are of the views of run r12. Run r12 has not passed
+sign-off (its setup slack at SS is -54.7 ps inside the block), so its views
 show the hand-off as it stands, not a release. The abstract and timing
-models under ``views/`` are those of run r11.
+models under ``views/`` are those of run r12.
 
 7.1 Files
 ---------
@@ -210,7 +210,7 @@ and layer where it is placed (M4 and M5), and the VDD and VSS pins as the
 M9 straps at the chip grid's pitch of 24 um (10 VDD and 11 VSS straps). It
 obstructs M1 to M7 over the whole outline and, on M8, the 16 supply straps
 of the block. M9 carries only the supply pins. The netlist with physical
-cells holds 171,008 instances, of which 113,078 have no signal pin, and
+cells holds 171,734 instances, of which 113,201 have no signal pin, and
 8,319 scan flip-flops. The kit has one set of extraction rules, so the three
 SPEF files hold the same parasitics and the corners differ by their cell
 libraries only.
@@ -244,37 +244,37 @@ because their release is synchronised inside and the SDC removes their hold
 check. ``cfg_wdata`` bits 14, 15, 30 and 31 are read by no register and have
 no arcs.
 
-The following table gives the models of run r11 beside the port budgets.
+The following table gives the models of run r12 beside the port budgets.
 An input figure is the setup and hold, in ps, before and after the rising
 edge at the block's clock pin. An output figure is the largest
 clock-to-output, in ps from that edge, into the specification's 5 fF. The
 budget is the outside delay of the SDC in the functional mode, with a
 minimum of 0. The last row is clk_core's insertion delay from the project's
-clock report of run r11 (section 2).
+clock report of run r12 (section 2).
 
 ==================================== ==== ======== ====== ============= ============= =============
 Ports                                Dir  Clock    Budget SS            TT            FF
 ==================================== ==== ======== ====== ============= ============= =============
-rx_tdata, rx_tuser, rx_tvalid        in   clk_core 390    157.9 / 143.4 95.2 / 133.3  62.2 / 132.5
-rx_tready                            out  clk_core 390    423.6         320.7         265.9
-tx_tdata, tx_tuser, tx_tvalid        in   clk_core 530    36.0 / 198.3  9.8 / 164.8   -4.5 / 149.0
-tx_tready                            out  clk_core 530    434.6         333.0         281.5
-out_tdata, out_tuser, out_tvalid     out  clk_core 440    539.1         414.7         352.0
-out_tready                           in   clk_core 440    170.8 / 132.4 109.3 / 123.8 81.7 / 122.9
-cfg_req, cfg_we, cfg_addr, cfg_wdata in   clk_cfg  1600   737.7 / 45.8  506.1 / 56.9  372.3 / 63.4
-cfg_ack, cfg_rdata                   out  clk_cfg  1600   378.7         279.9         224.4
-clk_core insertion delay                  clk_core max    350.2         274.9         244.1
+rx_tdata, rx_tuser, rx_tvalid        in   clk_core 390    160.0 / 155.3 99.6 / 141.6  63.6 / 137.1
+rx_tready                            out  clk_core 390    431.3         325.4         268.4
+tx_tdata, tx_tuser, tx_tvalid        in   clk_core 530    46.1 / 194.9  18.4 / 160.8  1.3 / 145.0
+tx_tready                            out  clk_core 530    443.9         336.1         280.0
+out_tdata, out_tuser, out_tvalid     out  clk_core 440    544.9         418.7         354.4
+out_tready                           in   clk_core 440    147.0 / 131.9 93.8 / 122.3  65.4 / 121.5
+cfg_req, cfg_we, cfg_addr, cfg_wdata in   clk_cfg  1600   726.7 / 50.6  483.9 / 56.2  346.3 / 64.1
+cfg_ack, cfg_rdata                   out  clk_cfg  1600   403.7         297.1         236.5
+clk_core insertion delay                  clk_core max    354.3         272.2         234.6
                                                    350
 ==================================== ==== ======== ====== ============= ============= =============
 
-In the models of run r11 the clk_core tree path from the pin to the
-registers runs from 233.6 to 328.9 ps at SS, 192.2 to 268.6 ps at TT and
-171.0 to 240.1 ps at FF, and the clk_cfg tree path from 117.0 to 151.1,
-97.5 to 128.3 and 87.8 to 116.9 ps. The scan ports have a budget of 390 ps
+In the models of run r12 the clk_core tree path from the pin to the
+registers runs from 244.7 to 332.8 ps at SS, 197.5 to 258.3 ps at TT and
+170.8 to 228.7 ps at FF, and the clk_cfg tree path from 120.2 to 168.6,
+101.5 to 144.7 and 92.2 to 132.4 ps. The scan ports have a budget of 390 ps
 in the functional mode and 2.0 ns in scan shift. At SS, ``scan_en`` needs
-2,848.1 ps of setup to clk_core, which only the 5.0 ns shift period can
+2,718.5 ps of setup to clk_core, which only the 5.0 ns shift period can
 give, and is held at 0 in the functional mode. The clock-to-output of
-``scan_out`` reaches 504.9 ps at SS.
+``scan_out`` reaches 528.8 ps at SS.
 
 7.4 Limits of the models
 ------------------------
@@ -291,7 +291,8 @@ for these reasons.
 8 Pins
 ======
 
-The signal pins of run r11 are given in the following table, edge by edge.
+The signal pins of runs r11 and r12 are given in the following table, edge
+by edge; the placed databases of the two runs are identical, byte for byte.
 Pins on the west and east edges are listed from south to north, and pins on
 the north and south edges from west to east. From and To give the pin's
 extent along its edge, in um from the southwest corner of the die. A bus

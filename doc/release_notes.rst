@@ -6,12 +6,13 @@ Marapi-EC release notes
 ========
 
 No release of ``marapi_ec`` has been made. Release 1.0 waits for a run
-whose sign-off passes. The latest full run, r11 (``make signoff`` from a
-clean checkout of commit 143c319), is not signed off, and the release run
-of the sign-off command on its database (``signoff run --release``) was
-made to show what stands between the block and a release. It ended
-SIGNOFF FAIL with 28 checks passed and three failed (slack, clocks and
-electrical), since a release run allows no pending item.
+whose sign-off passes. The latest full run, r12 (``make signoff`` from a
+clean checkout of commit 20a49bb, its ECO stage redone at 9d7c1bd), is not
+signed off, and the release run of the sign-off command on its database
+(``signoff run --release``) was made to show what stands between the block
+and a release. It ended SIGNOFF FAIL with 29 checks passed and one failed
+(slack), since a release run allows no pending item (runs/r12_signoff.rst,
+section 4).
 
 2 What a release delivers
 =========================
@@ -21,18 +22,19 @@ sign-off extraction, as described in the integration notes, section 7:
 the GDS, an abstract LEF with pins on M4 and M5 and supply pins on M9, the
 gate netlist with the scan chains stitched and a second one with physical
 cells, SPEF at SS, TT and FF, the SDC of each mode, and Liberty timing
-models at SS, TT and FF. The LEF and the three models of r11 are committed
+models at SS, TT and FF. The LEF and the three models of r12 are committed
 under ``views/``.
 
-3 Figures of run r11
+3 Figures of run r12
 ====================
 
-The figures of r11 are given in the README's targets table and in
-runs/r11_signoff.rst. Setup at SS misses by 71.4 ps on 27 endpoints, clock
-pin slew at TT reaches 87.7 ps on 8 pins against 60 ps, 146 pins exceed the
-320 ps signal slew limit at SS, and clk_core insertion at SS is 350.2 ps
-against 350 ps. Function, equivalence, crossings, hold, power (77.1 mW at
-TT on the workload), static drop (0.80%), DRC and LVS pass.
+The figures of r12 are given in the README's targets table and in
+runs/r12_signoff.rst. Setup at SS misses by 54.7 ps on 15 endpoints, all
+from one register into one adder of the tap updater, and clk_core
+insertion at SS is 354.3 ps against 350 ps. Function, equivalence,
+crossings, hold (+12.4 ps), clock pin slew (52.0 ps at TT), signal slew,
+power (77.2 mW at TT on the workload), static drop (0.80%), DRC and LVS
+pass.
 
 4 Known limitations
 ===================

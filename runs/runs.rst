@@ -29,6 +29,8 @@ r09     461a3b2     detailed route      +12.4      0           +15.0     0      
 r10     3339f4a     tree stage          -          -           -80       -          -       -
                     (stopped)
 r11     143c319     GDS, full sign-off  -71.4      -0.527      +7.5      0          0       8,455
+r12     20a49bb,    GDS with ECO stage, -54.7      -0.414      +12.4     0          0       8,543
+        9d7c1bd     full sign-off
 ======= =========== =================== ========== =========== ========= ========== ======= ===============
 
 Run r02 was placed from the working tree of commit 6a060bf, with the tap
@@ -40,3 +42,7 @@ route figures, once chain re-stitching was shown to cut the hold buffers,
 and r10 in the tree stage's hold repair, stalled at -80 ps on a shift
 link, on the new placement after the tap scheduler fix. r11
 (runs/r11_signoff.rst) is make signoff from a clean checkout.
+
+Run r12 (runs/r12_signoff.rst) is make signoff from a clean checkout of
+20a49bb; its ECO stage failed in routing and was redone at 9d7c1bd in the
+same build folder, the earlier stages unchanged by their checksums.
