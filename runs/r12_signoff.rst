@@ -125,9 +125,11 @@ the launch (the U1 gate's clone 2, 316.8 ps late) 52 ps after the capture
 adders of the same stage meet. The tree stage's repair stopped at about
 -32 ps on its estimate, global route's at -46.4 ps, and the ECO's repair
 on the extraction read +4.8 ps before routing; routing from the guides and
-the fresh extraction gave -54.7 ps. The ECO's timer kept the extracted
-parasitics of unchanged nets while it resized and rebuffered, so its
-reading of the edited nets was not that of the routed result. This is the
+the fresh extraction gave -54.7 ps. The cause of that gap was not
+measured. One candidate is that the ECO's timer kept the extracted
+parasitics of the nets it did not edit and had none of the routed result
+for those it did; another is that routing the whole block again from its
+guides changed the wires of the path. This is the
 third attempt at cause to miss the figure (the tree trials of r10, the
 clones and margins of r11, the ECO of r12), so the row in
 ``signoff/pending`` states the best figure and its limit.
