@@ -6,12 +6,20 @@
 # routing the extraction reads some nets worse: on run r11, 146 pins over
 # the 320 ps slew limit that global route had left at most 317 ps, and
 # setup misses on a few high fan-out startpoints. This stage reads the
-# routed database of the base flow, extracts it as the sign-off command
-# does, repairs slew, capacitance, setup and hold against that extraction,
-# places only what the repair added or resized, and removes the wires for
-# eco_route.tcl to route again from the guides. The result is the
-# routed database of the eco flow variant, which the flow's finishing stage
-# then takes as its own.
+# routed database of the base flow and extracts it as the sign-off command
+# does. On that extraction it edits the clock at the leaves (eco_skew.tcl),
+# then repairs slew, capacitance, setup and hold, places only what the
+# edits and the repair added or resized, and removes the wires for
+# eco_route.tcl to route again from the guides. The result is the routed
+# database of the eco flow variant, which the flow's finishing stage then
+# takes as its own.
+#
+# Parasitics of the repair. On run r12 this stage read the changed nets
+# with no wire at all, because the resizer had no estimate to fall back on:
+# its own timer read +4.8 ps after repair where sign-off read -54.7 ps
+# after routing, on a path whose cells it had not changed. Each net that an
+# edit or the repair changes is now estimated from its global route, and
+# every other net keeps its extracted parasitics.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(MARAPI_ECO_INPUT).odb $::env(MARAPI_ECO_INPUT).sdc
@@ -28,11 +36,11 @@ set block [ord::get_db_block]
 # Via resistances in ohms, as the platform's parasitics file gives them
 # (kilo-ohms there) and as the sign-off extraction sets them on the cut
 # layers before it extracts.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
 proc marapi_eco_extract {name} {
-    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef [file join $::env(RESULTS_DIR) $name.spef]
     write_spef $spef
@@ -80,14 +88,60 @@ foreach inst [$block getInsts] {
 marapi_eco_extract 6_eco_before
 marapi_eco_figures "before repair"
 
+# ---------------------------------------------------------------- clock edits
+source [file join [file dirname [file normalize [info script]]] eco_skew.tcl]
+
+# Nets whose pins the clock edits changed lose their wires, so that a
+# second extraction leaves them out.
+set edited {}
+foreach net [$block getNets] {
+    if {![marapi_eco_signal $net]} continue
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [marapi_eco_net_key $net]} {
+        lappend edited $net
+    }
+}
+foreach net $edited {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [llength $edited] nets changed by the clock edits, estimated from their global routes"
+marapi_eco_extract 6_eco_edited
+
+# The block is routed again from new guides (see below), so every signal and
+# clock wire goes now, and the global router routes every net afresh: with
+# the old wires kept it routed only the unwired nets, and the resizer could
+# not build a tree from the others' wires (RSZ-0074 on run r12's database).
+foreach net [$block getNets] {
+    if {![marapi_eco_signal $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
 # ---------------------------------------------------------------- repair
 remove_fillers
+# As in the flow's global route stage: pin access, then the global route.
+set access_args {}
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} { lappend access_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} { lappend access_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
+pin_access {*}$access_args
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
+# Every net gets an estimate from its global route, which the resizer then
+# keeps up to date for the nets it changes. The second extraction then
+# replaces the estimate of every net that the clock edits left as it was.
+estimate_parasitics -global_routing
+read_spef [file join $::env(RESULTS_DIR) 6_eco_edited.spef]
+marapi_eco_figures "after the clock edits"
 global_route -start_incremental
 
 repair_design_helper
-repair_timing_helper -setup
+# Setup repair by sizing and threshold voltage only. With buffering, on
+# run r12's database, the repair took the worst slack from -19.2 to
+# -39.0 ps: each net it buffered went over from its extraction to a global
+# route estimate. A cell swap keeps its gain once the block is routed again.
+repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing_helper -hold
-marapi_eco_figures "after repair, extracted nets kept where unchanged"
+marapi_eco_figures "after repair"
 
 # Only new and resized cells move in legalisation.
 set locked {}
