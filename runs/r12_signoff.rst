@@ -171,3 +171,31 @@ The ECO stage's wall time is dominated by routing the whole block again
 (58 min); a reroute of only the changed nets crashed the router, as
 section 1 says. The DRC deck ran on the command's default sample of
 windows. The run was not repeated from an empty build folder at 9d7c1bd.
+
+6 Correction
+============
+
+Section 3 and the pending row of r12 said that every setup miss started
+at u_tap_updater/u1_rows[225]. Read again from the sign-off command's own
+timing facts of r12 (``timing/func/SS/sta.tsv``), the 15 missing
+endpoints are of three groups:
+
+- six ``shifted`` registers of the U2 adder of tap 1, component 0, from
+  u1_rows[225] (-54.7 ps) and, behind it, u1_rows[171] (-32.4 ps) and
+  u1_rows[198] (-26.4 ps);
+- eight ``ctrl_address[2]`` registers of the tap scheduler from
+  host_word[8] (-22.4 ps at worst), through a fan-out of 18 loads whose
+  buffers and an AND4x1 with a 99.6 ps slew take most of the path;
+- ``wdata[201]`` of the tap scheduler from wbq_mask[2][2] (-17.9 ps),
+  where an AO221x1 drove 17.5 fF with a 277 ps slew.
+
+The analysis session that found this read the command's copy of the layout
+(``layout/final.odb``), its SS SPEF and the func constraints with the
+command's libraries, and gave the same worst slack (-54.67 ps). It also
+measured the ECO gap of section 3: on the path of the worst miss, the ECO's
+timer had the same cells before and after its repair, but the nets that
+the repair had split for other loads lost their extracted parasitics and
+were timed with no wire (the XNOR after rebuffer13053 fell from 43.6 to
+30.1 ps, the OA211 after wire12836 from 67.9 to 47.6 ps). The ECO's +4.8 ps
+was an artefact of that; its real gains were cell swaps such as the SLVT
+buffer that brought head_entry[0] to s1_w_q[73] from -23.8 to +48.2 ps.
