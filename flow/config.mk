@@ -147,16 +147,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(MARAPI_FLOW)/margins.tcl
 # ---------------------------------------------------------------- eco clock edits
 # Bounds of the ECO stage's clock edits (eco_skew.tcl). Setup paths below
 # the target get useful skew at the leaves. No sink may arrive later than
-# the specification's 350 ps insertion delay less 8 ps, which covers the
-# spread between the stage's estimate of the edited clock nets and the
-# extraction; the edits keep every sink within the project's skew aim of
-# 72 ps of that bound. Each delay buffer is counted as 16 ps, the least that
-# one BUFx2 added on run r12's leaves at the slow corner before its new net
-# was estimated (15.4 to 18.6 ps).
+# the specification's 350 ps insertion delay less 4 ps, for the spread
+# between the stage's timing of the edited clock nets and the extraction
+# once the step below is counted; the edits keep every sink within the
+# project's skew aim of 72 ps of that bound. Each delay buffer is counted as 34 ps: on run r12's
+# database, routed and extracted, the BUFx2 delay buffers of this stage
+# added 34.3 and 34.4 ps at the slow corner with their wires, where the
+# stage's timer, with no wire on their new nets, had read 15 to 19 ps.
 export MARAPI_ECO_SKEW_TARGET         = 20
-export MARAPI_ECO_MAX_ARRIVAL         = 342
+export MARAPI_ECO_MAX_ARRIVAL         = 346
 export MARAPI_ECO_MAX_SKEW            = 72
-export MARAPI_ECO_DELAY_STEP          = 16
+export MARAPI_ECO_DELAY_STEP          = 34
 export MARAPI_ECO_STRONG_DELAY_BUFFER = BUFx6f_ASAP7_75t_SL
 
 # ---------------------------------------------------------------- reports

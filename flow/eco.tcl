@@ -18,8 +18,8 @@
 # with no wire at all, because the resizer had no estimate to fall back on:
 # its own timer read +4.8 ps after repair where sign-off read -54.7 ps
 # after routing, on a path whose cells it had not changed. Each net that an
-# edit or the repair changes is now estimated from its global route, and
-# every other net keeps its extracted parasitics.
+# edit or the repair changes is now estimated from its placement, and every
+# other net keeps its extracted parasitics.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(MARAPI_ECO_INPUT).odb $::env(MARAPI_ECO_INPUT).sdc
@@ -105,40 +105,30 @@ foreach net $edited {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [llength $edited] nets changed by the clock edits, estimated from their global routes"
+puts "eco: [llength $edited] nets changed by the clock edits, estimated from their placement"
 marapi_eco_extract 6_eco_edited
 
-# The block is routed again from new guides (see below), so every signal and
-# clock wire goes now, and the global router routes every net afresh: with
-# the old wires kept it routed only the unwired nets, and the resizer could
-# not build a tree from the others' wires (RSZ-0074 on run r12's database).
-foreach net [$block getNets] {
-    if {![marapi_eco_signal $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-
 # ---------------------------------------------------------------- repair
+# The incremental global route starts from the routed block, and the guides
+# it writes at the end follow the wires of every net that this stage leaves
+# alone, so that routing again from them reproduces those wires. A fresh
+# global route of the whole block, tried on run r12's database, changed the
+# wires of untouched nets enough to move some paths by 50 ps.
 remove_fillers
-# As in the flow's global route stage: pin access, then the global route.
-set access_args {}
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} { lappend access_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} { lappend access_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
-pin_access {*}$access_args
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
-# Every net gets an estimate from its global route, which the resizer then
-# keeps up to date for the nets it changes. The second extraction then
-# replaces the estimate of every net that the clock edits left as it was.
-estimate_parasitics -global_routing
+global_route -start_incremental
+# The resizer estimates the nets that it changes from their placement; the
+# second extraction replaces the estimate of every net that the clock edits
+# left as it was.
+estimate_parasitics -placement
 read_spef [file join $::env(RESULTS_DIR) 6_eco_edited.spef]
 marapi_eco_figures "after the clock edits"
-global_route -start_incremental
 
 repair_design_helper
 # Setup repair by sizing and threshold voltage only. With buffering, on
 # run r12's database, the repair took the worst slack from -19.2 to
-# -39.0 ps: each net it buffered went over from its extraction to a global
-# route estimate. A cell swap keeps its gain once the block is routed again.
+# -39.0 ps on the stage's own timing: each net it buffered went over from
+# its extraction to an estimate. A cell swap keeps its gain once the block
+# is routed again.
 repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing_helper -hold
 marapi_eco_figures "after repair"

@@ -236,15 +236,13 @@ proc marapi_skew_useful {} {
             if {[marapi_skew_arrival $load] > [marapi_skew_arrival $latest]} { set latest $load }
         }
         set before [marapi_skew_arrival $latest]
-        set count 0
-        # One delay buffer at a time, while the next one is expected to fit
-        # the budget. A buffer may add a little more than the step; the
-        # insertion bound keeps 8 ps below the specification's for that.
-        while {[marapi_skew_arrival $latest] - $before + $marapi_skew_step <= $budget} {
+        # The step is a routed delay buffer's delay, so the count is set
+        # before any is inserted: the timer sees the new nets with no wire.
+        set count [expr {int(floor($budget / $marapi_skew_step))}]
+        for {set i 0} {$i < $count} {incr i} {
             incr serial
             insert_buffer -buffer_cell $marapi_delay_cell -load_pins $loads -location $location \
                 -buffer_name eco_skew_delay_$serial -net_name eco_skew_net_$serial
-            incr count
         }
         puts [format "eco_skew: capture %s (%d registers): short by %.1f ps, room %.1f ps: %d x %s, latest %.1f -> %.1f ps" \
             $net_name [llength $cells] $want $room $count $marapi_delay_cell $before [marapi_skew_arrival $latest]]
