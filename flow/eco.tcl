@@ -89,6 +89,17 @@ marapi_eco_extract 6_eco_before
 marapi_eco_figures "before repair"
 
 # ---------------------------------------------------------------- clock edits
+# The incremental global route starts from the routed block before any
+# edit, so that it follows every net that the edits and the repair change,
+# and the guides it writes at the end follow the wires of every net that
+# this stage leaves alone: routing again from them reproduces those wires.
+# A fresh global route of the whole block, tried on run r12's database,
+# changed the wires of untouched nets enough to move some paths by 50 ps;
+# started after the clock edits, the incremental route left the edited
+# nets without guides and the router without a route for them (run r13).
+remove_fillers
+global_route -start_incremental
+
 source [file join [file dirname [file normalize [info script]]] eco_skew.tcl]
 
 # Nets whose pins the clock edits changed lose their wires, so that a
@@ -109,13 +120,6 @@ puts "eco: [llength $edited] nets changed by the clock edits, estimated from the
 marapi_eco_extract 6_eco_edited
 
 # ---------------------------------------------------------------- repair
-# The incremental global route starts from the routed block, and the guides
-# it writes at the end follow the wires of every net that this stage leaves
-# alone, so that routing again from them reproduces those wires. A fresh
-# global route of the whole block, tried on run r12's database, changed the
-# wires of untouched nets enough to move some paths by 50 ps.
-remove_fillers
-global_route -start_incremental
 # The resizer estimates the nets that it changes from their placement; the
 # second extraction replaces the estimate of every net that the clock edits
 # left as it was.
@@ -188,6 +192,26 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # guides. The extraction's resistors and capacitors are dropped from it.
 foreach net [$block getNets] { $net destroyParasitics }
 write_guides $::env(RESULTS_DIR)/5_4_eco.guide
+# Every net that joins two or more pins needs a guide, or the router leaves
+# it unrouted after an hour's work.
+set guided [dict create]
+set file [open $::env(RESULTS_DIR)/5_4_eco.guide]
+set previous ""
+while {[gets $file line] >= 0} {
+    if {$line eq "(" && $previous ne ""} { dict set guided $previous 1 }
+    set previous $line
+}
+close $file
+set unguided {}
+foreach net [$block getNets] {
+    if {![marapi_eco_signal $net]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![dict exists $guided [$net getName]]} { lappend unguided [$net getName] }
+}
+if {[llength $unguided]} {
+    error "eco: [llength $unguided] nets have no guide, first [lrange $unguided 0 4]"
+}
+puts "eco: every net of two or more pins has a guide ([dict size $guided] guides)"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_repair.sdc
 
