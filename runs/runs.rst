@@ -31,6 +31,8 @@ r10     3339f4a     tree stage          -          -           -80       -      
 r11     143c319     GDS, full sign-off  -71.4      -0.527      +7.5      0          0       8,455
 r12     20a49bb,    GDS with ECO stage, -54.7      -0.414      +12.4     0          0       8,543
         9d7c1bd     full sign-off
+r13a    a4adbec     GDS, ECO trial on   -31.3      -0.110      +17.4 SS  0          -       -
+                    r12's database
 ======= =========== =================== ========== =========== ========= ========== ======= ===============
 
 Run r02 was placed from the working tree of commit 6a060bf, with the tap
@@ -46,3 +48,9 @@ link, on the new placement after the tap scheduler fix. r11
 Run r12 (runs/r12_signoff.rst) is make signoff from a clean checkout of
 20a49bb; its ECO stage failed in routing and was redone at 9d7c1bd in the
 same build folder, the earlier stages unchanged by their checksums.
+
+Run r13a (runs/r13_signoff.rst, section 2) is the ECO stage of a4adbec run
+on r12's base database in a scratch folder and routed to GDS; its figures
+come from an extraction by the ECO stage's method, which reproduces
+sign-off's figures on r12's final database, not from the sign-off command,
+and its hold figure is at SS.

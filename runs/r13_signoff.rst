@@ -1,0 +1,110 @@
+=====================================================
+Run r13: make signoff with clock edits in the ECO stage
+=====================================================
+
+1 Run
+=====
+
+Run r13 is ``make signoff`` from a clean checkout into an empty build
+folder, at the Makefile's twelve threads, started at commit 04cdaae. Its
+stages up to the base flow's final database are byte-identical to r12's
+(the routed database 5_route.odb and 6_final.odb have the same checksums),
+as the stamps and the thread count intend. Before its ECO stage began the
+checkout was fast-forwarded to 409ca57, whose changes are all in the ECO
+stage's own files (``flow/eco.tcl``, ``flow/eco_skew.tcl`` and the ECO
+section of ``flow/config.mk``), so make redid nothing before that stage.
+The ECO stage's routing then ran 47 minutes and stopped with one net
+unrouted (section 3). Commit a413a59 fixes that, the checkout was
+fast-forwarded to it, and ``make signoff`` was run again in the same
+build folder: by the checksums only the ECO stage and what follows it
+were redone. The run was therefore not one ``make signoff`` from a clean
+checkout of a single commit; every file that a stage before the ECO reads
+is the same in 04cdaae and a413a59.
+
+Wall times of the base flow, from the run's log: synthesis 2 min,
+floorplan 2 min, placement 13 min, tree stage 9 min, global route 8 min,
+detailed route 50 min, finishing and GDS 5 min.
+
+2 What changed, and the trial that led to it
+=============================================
+
+Diagnosis on r12's database. An analysis session that read the sign-off
+command's copy of r12's layout, its SS SPEF, its libraries and the func
+constraints gave sign-off's figures exactly (-54.67 ps, -413.92 ps in
+all) and showed three groups of misses, not one (r12's record, section 6):
+the U2 adder of tap 1, component 0 (-54.7 ps), the tap scheduler's
+``ctrl_address[2]`` registers from host_word[8] (-22.4 ps) and its
+``wdata[201]`` from wbq_mask[2][2] (-17.9 ps). On the worst path, r12's
+ECO stage had timed the nets that its repair split with no wire at all,
+which is how it read +4.8 ps. Per clock gate branch, the registers that
+capture the U2 adder's misses had 257 to 315 ps of slack on their own
+outgoing paths, and the one register that launched the worst miss had
+228 ps on its incoming paths: the misses could be moved by clock edits
+within the specification's insertion delay (350 ps) and skew (80 ps). Two
+write-back queue registers (354.3 and 351.4 ps, r12's only sinks over
+333 ps) sat behind one BUFx2 delay buffer that drove a 10.8 fF wire.
+
+Clock edits (``flow/eco_skew.tcl``, commit a4adbec). On the extraction,
+before the repairs:
+
+* a sink later than the insertion bound gets the slowest delay buffer of
+  its clock path swapped for a BUFx6f;
+* the capturing flip-flops of each leaf net with setup paths short of
+  +20 ps get delay buffers, as far as their own outgoing slack and the
+  insertion bound allow;
+* launching flip-flops still short move up their clock tree, net by net,
+  as far as their incoming slack and the skew bound allow, never past a
+  clock gate.
+
+Trial r13a. The ECO stage of a4adbec was run on r12's base database in a
+scratch folder and routed to GDS. An extraction of its final database by
+the same method as the ECO stage's (which on r12's final database gives
+-54.67 ps, -413.92 ps in all, 354.3 ps of insertion and 64.3 ps of skew,
+as sign-off did) read at SS:
+
+============================== ============ ============
+Figure                         r12          r13a
+============================== ============ ============
+Setup at SS, worst             -54.7 ps     -31.3 ps
+Setup at SS, total             -414 ps      -110 ps
+U2 adder of tap 1, worst       -54.7 ps     +6.5 ps
+Hold at SS, worst              +21.5 ps     +17.4 ps
+clk_core insertion at SS       354.3 ps     361.7 ps
+clk_core skew at SS            64.3 ps      78.2 ps
+============================== ============ ============
+
+Hold at FF and the other modes were not measured on r13a. Three things
+were learnt from it:
+
+* The stage had started a fresh global route of the whole block, and
+  routing from those guides changed the wires of nets it had not touched:
+  pend_host[2] to wdata[84] and out_tready to skid_data[0][25], +18.8 and
+  +28.2 ps in r12 with the same cells at the same places, read -31.3 and
+  -26.0 ps (the net from _725_ to skid_data[0][25] grew from 21.5 to
+  26.3 fF, its wire delay from 35.8 to 64.3 ps).
+* Two BUFx2 delay buffers on one leaf added 34.4 and 34.3 ps with their
+  wires, where the stage, timing their new nets with no wire, had counted
+  about 16 ps each; fetch_address[1] reached 361.7 ps.
+* With buffering allowed, the setup repair took the stage's own worst
+  slack from -19.2 to -39.0 ps, as each net that it buffered went from its
+  extraction to an estimate.
+
+Commit 409ca57 therefore starts the incremental global route from the
+routed block, so that the guides of untouched nets follow their wires,
+estimates changed nets from their placement, counts each delay buffer as
+34 ps against an insertion bound of 346 ps and a skew aim of 72 ps, and
+repairs setup by sizing and threshold voltage only. On r12's database the
+stage then reads -52.6 ps before, -23.6 ps after the clock edits and
+-21.4 ps after repair, with hold at +14.0 ps; these are the stage's own
+figures, not a routed result.
+
+3 The ECO routing failure
+=========================
+
+At 409ca57 the incremental global route started after the clock edits.
+The delay buffer net eco_skew_net_116775 was then never given a guide,
+and the detailed router, after 47 minutes and with no violation left,
+stopped with that net unrouted (``eco: nets left unrouted``). Commit
+a413a59 starts the incremental route before the edits and makes the stage
+fail at once if any net of two or more pins has no guide; on r13's
+repaired database of 409ca57 that check finds the one net.
