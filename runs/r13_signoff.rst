@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run r13: make signoff with clock edits in the ECO stage
-=====================================================
+=======================================================
 
 1 Run
 =====
