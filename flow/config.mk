@@ -166,6 +166,10 @@ export MARAPI_ECO_STRONG_DELAY_BUFFER = BUFx6f_ASAP7_75t_SL
 # 350 ps, read on an extraction that gives sign-off's figures.
 export MARAPI_ECO_VT_TARGET      = 5
 export MARAPI_ECO_VT_MAX_ARRIVAL = 350
+# Hold paths below 3 ps in the stage's two-corner session get slower cells:
+# on run r13's ECO database that session read +1.2 ps where sign-off read
+# -0.3 ps at FF.
+export MARAPI_ECO_VT_HOLD_TARGET = 3
 
 # ---------------------------------------------------------------- reports
 # M8 and M9 have no resistance in the platform, which stops the IR report.

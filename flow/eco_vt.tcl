@@ -13,7 +13,13 @@
 #    capture clock path go to a slower twin (LVT, then RVT) while the latest
 #    clk_core sink stays within MARAPI_ECO_VT_MAX_ARRIVAL.
 #
-# Hold is read in the same session at both corners and must stay at or
+# 3. a cell on a hold path below MARAPI_ECO_VT_HOLD_TARGET goes to a
+#    slower twin where setup allows. This session times both corners at
+#    once, and on run r13's ECO database it read +1.2 ps of hold where
+#    sign-off, one corner a session, read -0.3 ps at FF (tx_tdata[11] to a
+#    write queue register).
+#
+# Hold is read in the same session at both corners and must end at or
 # above zero. Measured on run r13's ECO database with an extraction that
 # reproduces sign-off's figures: 69 swaps took setup at SS from -28.3 to
 # -8.4 ps, and the delay buffers of one leaf at RVT took it to +5.1 ps with
@@ -28,6 +34,11 @@ set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
+# The port budgets follow the mean clock arrival at the registers, which the
+# ECO stage's clock edits moved: the constraints are read again on the
+# tree as it now is, as the tree stage reads them.
+set ::clock_tree_built 1
+read_sdc $::env(MARAPI_SDC)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set target      $::env(MARAPI_ECO_VT_TARGET)
@@ -146,6 +157,47 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1
     }
 }
 vt_figures "after the capture delay buffers"
+
+# ---------------------------------------------------------------- hold
+# A cell on a hold path below the target goes to a slower twin (SLVT to LVT, LVT
+# to RVT) where the worst setup slack does not fall below the smaller of
+# its present value and zero.
+proc marapi_vt_hold {end} {
+    set worst 1e9
+    foreach path [find_timing_paths -to $end -path_delay min] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+set hold_target $::env(MARAPI_ECO_VT_HOLD_TARGET)
+foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 50 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set points [lreverse [get_property $path points]]
+    foreach point $points {
+        if {[marapi_vt_hold $end] >= $hold_target} break
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF|ICG|fakeram)} $master]} continue
+        set floor [expr {min([sta::worst_slack_cmd max] * 1e12, 0)}]
+        foreach flavour {L R} {
+            if {![regexp {_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName]]} break
+            set before [[$inst getMaster] getName]
+            set twin [vt_twin $before $flavour]
+            if {$twin eq "" || ($flavour eq "L" && ![string match *_SL $before])} continue
+            set hold_before [marapi_vt_hold $end]
+            $inst swapMaster [$db findMaster $twin]
+            if {[sta::worst_slack_cmd max] * 1e12 < $floor || [marapi_vt_hold $end] <= $hold_before} {
+                $inst swapMaster [$db findMaster $before]
+                continue
+            }
+            puts [format "eco_vt: hold at %s: %s %s -> %s, %.1f -> %.1f ps" [get_full_name $end] \
+                [$inst getName] $before $twin $hold_before [marapi_vt_hold $end]]
+        }
+    }
+}
+vt_figures "after the hold swaps"
 
 if {[sta::worst_slack_cmd min] < 0} {
     error "eco_vt: the swaps leave a hold miss"
