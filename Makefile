@@ -137,7 +137,7 @@ $(ECO)/6_final.gds: $(ECO)/5_route.odb
 # Threshold voltage swaps on the finished ECO database, in a session of
 # their own, then the finishing and GDS of the eco_vt variant.
 VT_INPUTS = flow/eco_vt.tcl flow/final_pre.tcl
-VT_CONFIG = eco.clock.edits reports
+VT_CONFIG = reports
 $(STAMPS)/eco_vt.sum: $(ECO)/6_final.odb $(VT_INPUTS) FORCE
 	$(call stamp,$(VT_CONFIG),$(DONT_USE_CELLS))
 $(FINAL)/5_route.odb: $(STAMPS)/eco_vt.sum

@@ -160,17 +160,6 @@ export MARAPI_ECO_MAX_SKEW            = 72
 export MARAPI_ECO_DELAY_STEP          = 34
 export MARAPI_ECO_STRONG_DELAY_BUFFER = BUFx6f_ASAP7_75t_SL
 
-# Threshold voltage swaps on the routed ECO database (eco_vt.tcl): cells on
-# setup paths below +5 ps go to SLVT, and the ECO stage's delay buffers may
-# go to slower twins while the latest sink stays within the specification's
-# 350 ps, read on an extraction that gives sign-off's figures.
-export MARAPI_ECO_VT_TARGET      = 5
-export MARAPI_ECO_VT_MAX_ARRIVAL = 350
-# Hold paths below 3 ps in the stage's two-corner session get slower cells:
-# on run r13's ECO database that session read +1.2 ps where sign-off read
-# -0.3 ps at FF.
-export MARAPI_ECO_VT_HOLD_TARGET = 3
-
 # ---------------------------------------------------------------- reports
 # M8 and M9 have no resistance in the platform, which stops the IR report.
 export PRE_FINAL_REPORT_TCL = $(MARAPI_FLOW)/final_pre.tcl

@@ -7,13 +7,13 @@
 # their twins of another threshold voltage, which have the same footprint
 # and pins, so that no cell moves and no wire changes:
 #
-# 1. every cell on a setup path below MARAPI_ECO_VT_TARGET (three paths an
+# 1. every cell on a setup path below the stage's target (three paths an
 #    endpoint) goes to its SLVT twin;
 # 2. for an endpoint still below zero, the ECO stage's delay buffers on its
 #    capture clock path go to a slower twin (LVT, then RVT) while the latest
-#    clk_core sink stays within MARAPI_ECO_VT_MAX_ARRIVAL.
+#    clk_core sink stays within the specification's insertion delay.
 #
-# 3. a cell on a hold path below MARAPI_ECO_VT_HOLD_TARGET goes to a
+# 3. a cell on a hold path below the stage's hold target goes to a
 #    slower twin where setup allows. This session times both corners at
 #    once, and on run r13's ECO database it read +1.2 ps of hold where
 #    sign-off, one corner a session, read -0.3 ps at FF (tx_tdata[11] to a
@@ -41,8 +41,18 @@ set ::clock_tree_built 1
 read_sdc $::env(MARAPI_SDC)
 set db [ord::get_db]
 set block [ord::get_db_block]
-set target      $::env(MARAPI_ECO_VT_TARGET)
-set max_arrival $::env(MARAPI_ECO_VT_MAX_ARRIVAL)
+# Settings of the stage. They stand here, not in config.mk, so that they
+# are part of this stage's inputs alone.
+# Cells on setup paths below this slack (ps) go to SLVT.
+set target      5
+# The delay buffers may slow the latest clk_core sink to the
+# specification's 350 ps, read on an extraction that gives sign-off's
+# figures (run r12's final database: 354.3 ps both).
+set max_arrival 350
+# Hold paths below this slack (ps) in this two-corner session get slower
+# cells: on run r13's ECO database the session read +1.2 ps where sign-off,
+# one corner a session, read -0.3 ps at FF.
+set hold_target 3
 
 # ---------------------------------------------------------------- extraction
 # Via resistances as the sign-off extraction sets them (see eco.tcl).
@@ -169,7 +179,6 @@ proc marapi_vt_hold {end} {
     }
     return $worst
 }
-set hold_target $::env(MARAPI_ECO_VT_HOLD_TARGET)
 foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 50 -endpoint_path_count 1] {
     set end [get_property $path endpoint]
     set points [lreverse [get_property $path points]]
