@@ -108,3 +108,67 @@ stopped with that net unrouted (``eco: nets left unrouted``). Commit
 a413a59 starts the incremental route before the edits and makes the stage
 fail at once if any net of two or more pins has no guide; on r13's
 repaired database of 409ca57 that check finds the one net.
+
+4 Sign-off of the ECO database (commit a413a59)
+================================================
+
+With the ECO stage of a413a59 the block routed clean (five passes, 0
+violations, 47 minutes) and the sign-off command read:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.000311 ns (at least 0), tx_tdata[11] to u_hist_writer/entry_data[0][31]$_DFFE_PP_/D; 1 of 18315 endpoints miss
+   fail hold/scan_shift/FF: -0.000203 ns (at least 0), tx_tdata[11] to u_hist_writer/entry_data[0][31]$_DFFE_PP_/D; 1 of 18309 endpoints miss
+   fail setup/func/SS: -0.028252 ns (at least 0), u_tap_scheduler/wbq_mask[2][2]$_DFFE_PP_/QN to u_tap_scheduler/wdata[201]$_DFF_P_/D; 11 of 18319 endpoints miss, by 0.1145 ns in all
+   SIGNOFF FAIL marapi_ec (not signed off): 27 passed; failed: slack, rebuilt, record; not applicable: lock, frozen, antenna, levels
+
+``rebuilt`` failed because the committed models were r12's, and
+``record`` because runs/signoff.csv holds r12's figures. The project's
+clock report passed at every corner and mode: insertion 339.4 ps at SS
+(r12: 354.3 ps), 266.4 ps at TT, skew 53.7 ps at SS (r12: 64.3 ps) and
+41.9 ps at TT, clock pin slew 57.8 ps at SS and 52.7 ps at TT. The SLVT
+share was 3.9% of 58,532 cells.
+
+Against r12 the worst setup miss went from -54.7 to -28.3 ps and the
+total from -414 to -114.5 ps. The U2 adder of tap 1 read -8.4 ps (from
+-54.7), ``ctrl_address[2]`` -2.9 ps (from -22.4), and ``wdata[201]``
+-28.3 ps (from -17.9): its path is r12's, with the same cells in the same
+places, and its AO221x1 at RVT driving 18.1 fF with a 287 ps slew; the
+stage's sizing repair, which saw the path on its estimate, did not take
+it. The hold miss is a port budget: the budgets follow the mean clock
+arrival at the registers, which the clock edits moved, while the ECO
+stage had repaired hold on the constraints as the tree stage wrote them.
+
+5 Threshold voltage stage
+=========================
+
+Every remaining miss was on cells that have a faster twin of the same
+footprint, except the U2 adder's path, whose cells were all SLVT already,
+and the hold path. ``flow/eco_vt.tcl`` (commits 705348f, 7997eaa and
+b4a5dff) is a stage of its own on the finished ECO database that swaps
+cells for their twins, so that no cell moves and no wire changes. On r13's
+ECO database, in the stage's own session:
+
+.. code-block:: text
+
+   eco_vt before: setup -28.3 ps (-114.5 ps total), hold 1.2 ps, latest clk_core sink 339.4 ps
+   eco_vt after 69 data path swaps: setup -8.4 ps (-8.4 ps total), hold 1.2 ps, latest clk_core sink 339.4 ps
+   eco_vt: eco_skew_delay_116776 -> BUFx2_ASAP7_75t_L: u_tap_updater/tap[1].component[0].shifted[19]$_DFF_P_/D at -3.2 ps, latest sink 341.1 ps
+   eco_vt: eco_skew_delay_116776 -> BUFx2_ASAP7_75t_R: u_tap_updater/tap[1].component[0].shifted[19]$_DFF_P_/D at 5.4 ps, latest sink 349.6 ps
+   eco_vt: hold at u_hist_writer/entry_data[0][31]$_DFFE_PP_/D: u_hist_writer/_3785_ OA21x2_ASAP7_75t_L -> OA21x2_ASAP7_75t_R, 1.2 -> 6.6 ps
+
+The delay buffer at RVT leaves the latest clk_core sink 0.4 ps inside the
+specification's 350 ps on the stage's timing; that margin is thin, and is
+listed as such.
+
+The first attempt to run it in r13's build folder set the ECO stage's
+settings section of ``flow/config.mk`` to include the new stage's
+settings, which changed the ECO stage's checksum; make removed the ECO
+stage's routed database (5_route.odb) before it was stopped. The settings
+moved into the new stage's script (b4a5dff), ``flow/config.mk`` is again
+as it was at a413a59, and the removed 5_route.odb and 5_route.sdc were
+restored from the finishing stage's 6_1_fill.odb and 6_1_fill.sdc, which
+that stage writes as byte copies of them (the platform has no density
+fill). ``make signoff`` was then run once more in the same checkout and
+build folder at b4a5dff: by the checksums it redid the ECO variant's
+finishing, then the new stage, its finishing and everything after it.
