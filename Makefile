@@ -18,10 +18,7 @@ STAMPS     := $(WORK_HOME)/stamps
 ECO_VARIANT := eco
 ECO        := $(WORK_HOME)/results/asap7/marapi_ec/$(ECO_VARIANT)
 ECO_LOGS   := $(WORK_HOME)/logs/asap7/marapi_ec/$(ECO_VARIANT)
-# Threshold voltage swaps on the finished ECO database (flow/eco_vt.tcl)
-# write the eco_vt variant, whose finished database is the block's final one.
-VT_VARIANT := eco_vt
-FINAL      := $(WORK_HOME)/results/asap7/marapi_ec/$(VT_VARIANT)
+FINAL      := $(ECO)
 
 ifndef MARAPI_RTL
 MARAPI_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -121,7 +118,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sum
 # The repair and the routing of the eco variant, each in a session of its
 # own, then its finishing and GDS. The flow's run target pipes the log, so
 # success is read from the databases being written.
-eco: $(FINAL)/6_final.gds
+eco: $(ECO)/6_final.gds
 $(ECO)/5_route.odb: $(STAMPS)/eco.sum
 	rm -f $(ECO)/5_4_eco_repair.odb $(ECO)/5_4_eco.guide $(ECO)/5_route.odb $(ECO)/5_route.sdc
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" FLOW_VARIANT=$(ECO_VARIANT) \
@@ -133,21 +130,6 @@ $(ECO)/5_route.odb: $(STAMPS)/eco.sum
 	test -s $(ECO)/5_route.odb -a -s $(ECO)/5_route.sdc
 $(ECO)/6_final.gds: $(ECO)/5_route.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
-
-# Threshold voltage swaps on the finished ECO database, in a session of
-# their own, then the finishing and GDS of the eco_vt variant.
-VT_INPUTS = flow/eco_vt.tcl flow/final_pre.tcl
-VT_CONFIG = reports
-$(STAMPS)/eco_vt.sum: $(ECO)/6_final.odb $(VT_INPUTS) FORCE
-	$(call stamp,$(VT_CONFIG),$(DONT_USE_CELLS))
-$(FINAL)/5_route.odb: $(STAMPS)/eco_vt.sum
-	rm -f $(FINAL)/5_route.odb $(FINAL)/5_route.sdc
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" FLOW_VARIANT=$(VT_VARIANT) \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_vt MARAPI_ECO_INPUT=../$(ECO_VARIANT)/6_final run
-	test -s $(FINAL)/5_route.odb -a -s $(FINAL)/5_route.sdc
-	grep -E '^eco_vt' $(WORK_HOME)/logs/asap7/marapi_ec/$(VT_VARIANT)/5_6_eco_vt.log
-$(FINAL)/6_final.gds: $(FINAL)/5_route.odb
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" FLOW_VARIANT=$(VT_VARIANT) do-finish do-gds
 
 # ---------------------------------------------------------------- verification
 SIGNOFF = signoff run signoff/marapi_ec.toml -j $(NUM_CORES)

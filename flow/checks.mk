@@ -22,10 +22,8 @@ OWN_CHECKS = clock-report slvt-share scan-shift reset-xcheck-netlist floorplan-f
 .PHONY: $(OWN_CHECKS) own-checks
 
 # The final stage writes the database and the netlist ahead of its GDS, in
-# the base flow and in its eco and eco_vt variants.
+# the base flow and in its eco variant.
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.v: $(RESULTS)/6_final.gds
-	@test -f $@
-$(ECO)/6_final.odb $(ECO)/6_final.v: $(ECO)/6_final.gds
 	@test -f $@
 $(FINAL)/6_final.odb $(FINAL)/6_final.v: $(FINAL)/6_final.gds
 	@test -f $@

@@ -22,7 +22,7 @@ proc setting {name default} {
 # no parasitics, so the routed check reads that copy, and fails if it is
 # older than the flow's final database.
 set parasitics [file normalize [setting MARAPI_PARASITICS build/signoff/marapi_ec/parasitics]]
-set final      [file normalize [setting MARAPI_FINAL build/flow/results/asap7/marapi_ec/eco_vt/6_final.odb]]
+set final      [file normalize [setting MARAPI_FINAL build/flow/results/asap7/marapi_ec/eco/6_final.odb]]
 set database   [file normalize [setting MARAPI_DATABASE [file join [file dirname $parasitics] layout final.odb]]]
 set work       [file normalize [setting MARAPI_CLOCK_WORK build/own_checks/clock_tree]]
 set platform   [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]

@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/marapi_ec/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/marapi_ec/eco_vt/6_final.odb"
-gds   = "build/flow/results/asap7/marapi_ec/eco_vt/6_final.gds"
+odb   = "build/flow/results/asap7/marapi_ec/eco/6_final.odb"
+gds   = "build/flow/results/asap7/marapi_ec/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
