@@ -172,3 +172,56 @@ that stage writes as byte copies of them (the platform has no density
 fill). ``make signoff`` was then run once more in the same checkout and
 build folder at b4a5dff: by the checksums it redid the ECO variant's
 finishing, then the new stage, its finishing and everything after it.
+
+6 Result of the threshold voltage stage, and its removal
+=========================================================
+
+The sign-off command on the eco_vt database of b4a5dff failed three checks
+that the ECO database it was made from had passed:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 6 wires, vias or pins of the database are missing from the GDS: on M2 at 180.696 9.135 um, ...
+   FAIL  drc          2 of 7 items passed
+           fail rule/M2.S.6: 333 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 1796 ...; rule/V1.M2.EN.2: 18656 ...; rule/V1.S.3: 9 ...
+   FAIL  routing      4 of 17 items passed
+           fail rules/Min_Area/M2: 21886 ..., rules/Corner_Spacing/M3: 4840 ..., and others
+
+The markers are spread over the whole block, far more than the 71 cells
+that the stage swapped, so the cause is not the swaps' pins alone; the
+stage also read a finished database (6_final.odb) and wrote it back as a
+routed one for the finishing stage to run again, which the other stages
+never do. The cause was not found in this session. Commit 00eda8d takes
+the stage out, and the ECO database is again the block's final one; the
+sign-off of that database (section 4) is r13's result. ``make signoff``
+was run a last time at 00eda8d in the same build folder, which redid only
+the sign-off extraction, the views, the sign-off command and the project's
+checks on the ECO database.
+
+7 Figures
+=========
+
+============================== ============ ============
+Figure                         r12          r13
+============================== ============ ============
+Setup at SS, worst             -54.7 ps     -28.3 ps
+Setup at SS, total             -414 ps      -114.5 ps
+Setup endpoints missing        15           11
+Hold at FF, worst              +12.4 ps     -0.3 ps
+clk_core insertion at SS       354.3 ps     339.4 ps
+clk_core skew at SS            64.3 ps      53.7 ps
+Clock pin slew at TT           52.0 ps      52.7 ps
+SLVT share                     3.9%         3.9%
+ECO routing                    58 min       47 min
+============================== ============ ============
+
+8 Not checked
+=============
+
+Hold at FF was not read on the ECO stage's own timing before routing, and
+the stage's two-corner session reads hold within about 2 ps of sign-off,
+not exactly. The threshold voltage stage's breakage was not diagnosed.
+The insertion bound of 346 ps and the 34 ps delay step rest on one routed
+trial (r13a) each.

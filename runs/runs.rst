@@ -33,6 +33,8 @@ r12     20a49bb,    GDS with ECO stage, -54.7      -0.414      +12.4     0      
         9d7c1bd     full sign-off
 r13a    a4adbec     GDS, ECO trial on   -31.3      -0.110      +17.4 SS  0          -       -
                     r12's database
+r13     04cdaae to  GDS with ECO stage, -28.3      -0.115      -0.3      0          0       -
+        00eda8d     full sign-off
 ======= =========== =================== ========== =========== ========= ========== ======= ===============
 
 Run r02 was placed from the working tree of commit 6a060bf, with the tap
@@ -54,3 +56,9 @@ on r12's base database in a scratch folder and routed to GDS; its figures
 come from an extraction by the ECO stage's method, which reproduces
 sign-off's figures on r12's final database, not from the sign-off command,
 and its hold figure is at SS.
+
+Run r13 (runs/r13_signoff.rst) is make signoff from a clean checkout of
+04cdaae, with the checkout fast-forwarded before its ECO stage and again
+after an ECO routing failure; the stages before the ECO stage ran from the
+same files throughout and gave r12's databases byte for byte. Its figures
+are those of the ECO database (ECO stage of a413a59).
