@@ -181,10 +181,11 @@ signed-off run and from the sign-off command's extraction of it, into
 line, and the flow is then not rebuilt. The abstract and the three timing
 models are also committed under ``views/`` by ``make views-update``, and the
 sign-off command compares the committed files with a fresh build. The
-figures in this section are of the views of run r12. Run r12 has not passed
-sign-off (its setup slack at SS is -54.7 ps inside the block), so its views
+figures in this section are of the views of run r13. Run r13 has not passed
+sign-off (its setup slack at SS is -28.3 ps inside the block and its hold
+at FF -0.3 ps on one port path), so its views
 show the hand-off as it stands, not a release. The abstract and timing
-models under ``views/`` are those of run r12.
+models under ``views/`` are those of run r13.
 
 7.1 Files
 ---------
@@ -244,7 +245,7 @@ because their release is synchronised inside and the SDC removes their hold
 check. ``cfg_wdata`` bits 14, 15, 30 and 31 are read by no register and have
 no arcs.
 
-The following table gives the models of run r12 beside the port budgets.
+The following table gives the models of run r13 beside the port budgets.
 An input figure is the setup and hold, in ps, before and after the rising
 edge at the block's clock pin. An output figure is the largest
 clock-to-output, in ps from that edge, into the specification's 5 fF. The
@@ -255,19 +256,19 @@ clock report of run r12 (section 2).
 ==================================== ==== ======== ====== ============= ============= =============
 Ports                                Dir  Clock    Budget SS            TT            FF
 ==================================== ==== ======== ====== ============= ============= =============
-rx_tdata, rx_tuser, rx_tvalid        in   clk_core 390    160.0 / 155.3 99.6 / 141.6  63.6 / 137.1
-rx_tready                            out  clk_core 390    431.3         325.4         268.4
-tx_tdata, tx_tuser, tx_tvalid        in   clk_core 530    46.1 / 194.9  18.4 / 160.8  1.3 / 145.0
-tx_tready                            out  clk_core 530    443.9         336.1         280.0
-out_tdata, out_tuser, out_tvalid     out  clk_core 440    544.9         418.7         354.4
-out_tready                           in   clk_core 440    147.0 / 131.9 93.8 / 122.3  65.4 / 121.5
-cfg_req, cfg_we, cfg_addr, cfg_wdata in   clk_cfg  1600   726.7 / 50.6  483.9 / 56.2  346.3 / 64.1
-cfg_ack, cfg_rdata                   out  clk_cfg  1600   403.7         297.1         236.5
+rx_tdata, rx_tuser, rx_tvalid        in   clk_core 390    157.2 / 154.1 99.6 / 143.0  65.1 / 139.3
+rx_tready                            out  clk_core 390    432.4         325.5         267.9
+tx_tdata, tx_tuser, tx_tvalid        in   clk_core 530    24.5 / 216.0  3.4 / 175.0   -10.4 / 157.0
+tx_tready                            out  clk_core 530    445.7         337.6         281.4
+out_tdata, out_tuser, out_tvalid     out  clk_core 440    542.1         418.2         355.1
+out_tready                           in   clk_core 440    152.1 / 131.5 99.2 / 122.3  70.8 / 121.5
+cfg_req, cfg_we, cfg_addr, cfg_wdata in   clk_cfg  1600   733.4 / 51.4  488.8 / 57.1  350.6 / 63.9
+cfg_ack, cfg_rdata                   out  clk_cfg  1600   403.2         297.0         236.6
 clk_core insertion delay                  clk_core max    354.3         272.2         234.6
                                                    350
 ==================================== ==== ======== ====== ============= ============= =============
 
-In the models of run r12 the clk_core tree path from the pin to the
+In the models of run r12 (not read again on r13's) the clk_core tree path from the pin to the
 registers runs from 244.7 to 332.8 ps at SS, 197.5 to 258.3 ps at TT and
 170.8 to 228.7 ps at FF, and the clk_cfg tree path from 120.2 to 168.6,
 101.5 to 144.7 and 92.2 to 132.4 ps. The scan ports have a budget of 390 ps

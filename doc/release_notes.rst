@@ -6,13 +6,12 @@ Marapi-EC release notes
 ========
 
 No release of ``marapi_ec`` has been made. Release 1.0 waits for a run
-whose sign-off passes. The latest full run, r12 (``make signoff`` from a
-clean checkout of commit 20a49bb, its ECO stage redone at 9d7c1bd), is not
-signed off, and the release run of the sign-off command on its database
-(``signoff run --release``) was made to show what stands between the block
-and a release. It ended SIGNOFF FAIL with 29 checks passed and one failed
-(slack), since a release run allows no pending item (runs/r12_signoff.rst,
-section 4).
+whose sign-off passes. The latest full run, r13 (``make signoff`` from a
+clean checkout, with its ECO stage redone twice in the same build folder,
+runs/r13_signoff.rst), is not signed off: setup at SS misses by 28.3 ps on
+11 endpoints and hold at FF by 0.3 ps on one port path. No release run was
+made on it. The release run of r12 ended SIGNOFF FAIL on slack
+(runs/r12_signoff.rst, section 4).
 
 2 What a release delivers
 =========================
@@ -22,19 +21,19 @@ sign-off extraction, as described in the integration notes, section 7:
 the GDS, an abstract LEF with pins on M4 and M5 and supply pins on M9, the
 gate netlist with the scan chains stitched and a second one with physical
 cells, SPEF at SS, TT and FF, the SDC of each mode, and Liberty timing
-models at SS, TT and FF. The LEF and the three models of r12 are committed
+models at SS, TT and FF. The LEF and the three models of r13 are committed
 under ``views/``.
 
-3 Figures of run r12
+3 Figures of run r13
 ====================
 
-The figures of r12 are given in the README's targets table and in
-runs/r12_signoff.rst. Setup at SS misses by 54.7 ps on 15 endpoints, all
-from one register into one adder of the tap updater, and clk_core
-insertion at SS is 354.3 ps against 350 ps. Function, equivalence,
-crossings, hold (+12.4 ps), clock pin slew (52.0 ps at TT), signal slew,
-power (77.2 mW at TT on the workload), static drop (0.80%), DRC and LVS
-pass.
+The figures of r13 are given in the README's targets table and in
+runs/r13_signoff.rst. Setup at SS misses by 28.3 ps on 11 endpoints
+(-114.5 ps in all), in three paths of the tap scheduler and the U2 adder
+of tap 1; hold at FF misses by 0.3 ps on tx_tdata[11]. clk_core insertion
+at SS is 339.4 ps and skew 53.7 ps, within the specification. Function,
+equivalence, crossings, clock pin slew (52.7 ps at TT), signal slew,
+power, static drop, DRC and LVS pass.
 
 4 Known limitations
 ===================
