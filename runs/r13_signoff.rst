@@ -21,6 +21,16 @@ were redone. The run was therefore not one ``make signoff`` from a clean
 checkout of a single commit; every file that a stage before the ECO reads
 is the same in 04cdaae and a413a59.
 
+.. image:: r13_layout.png
+   :width: 480
+
+.. image:: r13_clocks.png
+   :width: 480
+
+The first picture is ``make layout-image`` of the final (ECO) database
+(macros, placed cells, pins by edge); the second is the flow's clock view
+of the ECO variant, scaled.
+
 Wall times of the base flow, from the run's log: synthesis 2 min,
 floorplan 2 min, placement 13 min, tree stage 9 min, global route 8 min,
 detailed route 50 min, finishing and GDS 5 min.
