@@ -208,7 +208,15 @@ the stage out, and the ECO database is again the block's final one; the
 sign-off of that database (section 4) is r13's result. ``make signoff``
 was run a last time at 00eda8d in the same build folder, which redid only
 the sign-off extraction, the views, the sign-off command and the project's
-checks on the ECO database.
+checks on the ECO database. It read the same slack as section 4 and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL marapi_ec (not signed off): 27 passed; failed: slack, rebuilt, record; not applicable: lock, frozen, antenna, levels
+
+``rebuilt`` and ``record`` compared the checkout's r12 models and figures;
+the models of this run were then committed (6b82553) and the recording
+run below was made on the same database.
 
 7 Figures
 =========
