@@ -251,7 +251,7 @@ edge at the block's clock pin. An output figure is the largest
 clock-to-output, in ps from that edge, into the specification's 5 fF. The
 budget is the outside delay of the SDC in the functional mode, with a
 minimum of 0. The last row is clk_core's insertion delay from the project's
-clock report of run r12 (section 2).
+clock report of run r13.
 
 ==================================== ==== ======== ====== ============= ============= =============
 Ports                                Dir  Clock    Budget SS            TT            FF
@@ -264,7 +264,7 @@ out_tdata, out_tuser, out_tvalid     out  clk_core 440    542.1         418.2   
 out_tready                           in   clk_core 440    152.1 / 131.5 99.2 / 122.3  70.8 / 121.5
 cfg_req, cfg_we, cfg_addr, cfg_wdata in   clk_cfg  1600   733.4 / 51.4  488.8 / 57.1  350.6 / 63.9
 cfg_ack, cfg_rdata                   out  clk_cfg  1600   403.2         297.0         236.6
-clk_core insertion delay                  clk_core max    354.3         272.2         234.6
+clk_core insertion delay                  clk_core max    339.4         266.4         235.0
                                                    350
 ==================================== ==== ======== ====== ============= ============= =============
 

@@ -235,6 +235,19 @@ SLVT share                     3.9%         3.9%
 ECO routing                    58 min       47 min
 ============================== ============ ============
 
+The recording run, ``signoff run --record`` on the same database from the
+checkout at 64f2d1c, renewed runs/signoff.csv and ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN marapi_ec (not signed off): 28 passed; open: slack; not applicable: lock, frozen, antenna, levels, record
+
+The project's checks on the final database all passed: the clock report
+(insertion 339.4, 266.4 and 235.0 ps and skew 53.7, 41.9 and 41.7 ps at SS,
+TT and FF), the SLVT share (3.9% of 58,532 cells), scan shift through nine
+chains, the reset check on the final netlist and the floorplan check. No
+release run was made.
+
 8 Not checked
 =============
 
