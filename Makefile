@@ -43,7 +43,7 @@ PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_check.tcl
 CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree.tcl flow/scan_restitch.tcl flow/margins.tcl
 ROUTE_INPUTS     = constraints/marapi_ec_func.sdc flow/margins.tcl
 FINAL_INPUTS     = flow/final_pre.tcl
-ECO_INPUTS       = flow/eco.tcl flow/eco_skew.tcl flow/eco_route.tcl flow/margins.tcl flow/final_pre.tcl
+ECO_INPUTS       = flow/eco.tcl flow/eco_skew.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/margins.tcl flow/final_pre.tcl
 
 # Sections of flow/config.mk by their ruled titles, so that a stage reruns
 # only when its own settings change.
@@ -55,7 +55,7 @@ PLACE_CONFIG     = placement
 CTS_CONFIG       = clock.tree repair closure.margins
 ROUTE_CONFIG     = routing repair closure.margins
 FINAL_CONFIG     = reports
-ECO_CONFIG       = routing repair closure.margins eco.clock.edits reports
+ECO_CONFIG       = routing repair closure.margins eco.clock.edits eco.repair.targets reports
 
 # A stamp holds the checksums of a stage's inputs and settings. It is
 # rewritten only when they change, so a stage reruns on content, not dates.

@@ -160,6 +160,16 @@ export MARAPI_ECO_MAX_SKEW            = 72
 export MARAPI_ECO_DELAY_STEP          = 34
 export MARAPI_ECO_STRONG_DELAY_BUFFER = BUFx6f_ASAP7_75t_SL
 
+# ---------------------------------------------------------------- eco repair targets
+# Cells on setup paths below MARAPI_ECO_SWAP_TARGET (ps, slow corner, the
+# stage's own timing) go to their SLVT twins (eco_swap.tcl), and the
+# stage's sizing and hold repairs keep MARAPI_ECO_SETUP_MARGIN of setup
+# slack. On run r13 the stage's timing read the write data paths of the
+# tap scheduler 10 ps better than sign-off did after routing; the targets
+# cover that gap and the project's aim of +10 ps at sign-off.
+export MARAPI_ECO_SWAP_TARGET  = 25
+export MARAPI_ECO_SETUP_MARGIN = 25
+
 # ---------------------------------------------------------------- reports
 # M8 and M9 have no resistance in the platform, which stops the IR report.
 export PRE_FINAL_REPORT_TCL = $(MARAPI_FLOW)/final_pre.tcl

@@ -8,8 +8,10 @@
 # setup misses on a few high fan-out startpoints. This stage reads the
 # routed database of the base flow and extracts it as the sign-off command
 # does. On that extraction it edits the clock at the leaves (eco_skew.tcl),
-# then repairs slew, capacitance, setup and hold, places only what the
-# edits and the repair added or resized, and removes the wires for
+# reads the constraints again on the edited tree, repairs slew and
+# capacitance, swaps the cells of short setup paths for faster twins
+# (eco_swap.tcl), repairs setup and hold, places only what the edits and
+# the repair added or resized, and removes the wires for
 # eco_route.tcl to route again from the guides. The result is the routed
 # database of the eco flow variant, which the flow's finishing stage then
 # takes as its own.
@@ -58,6 +60,12 @@ proc marapi_eco_figures {title} {
     puts [format "eco %s: setup %.1f ps (%.1f ps total), hold %.1f ps, %d slew and capacitance pins over their limits" \
         $title [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
         [expr {[sta::worst_slack_cmd min] * 1e12}] $slew]
+    foreach {delay kind} {max setup min hold} {
+        foreach path [lrange [find_timing_paths -path_delay $delay -group_path_count 3 -endpoint_path_count 1 -sort_by_slack] 0 2] {
+            puts [format "eco %s:   %s %.1f ps at %s from %s" $title $kind [get_property $path slack] \
+                [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+        }
+    }
 }
 
 # ---------------------------------------------------------------- before
@@ -127,14 +135,42 @@ estimate_parasitics -placement
 read_spef [file join $::env(RESULTS_DIR) 6_eco_edited.spef]
 marapi_eco_figures "after the clock edits"
 
+# Port budgets. The SDC counts them from the mean clock arrival at the
+# registers, which the clock edits move; the base flow's constraints hold
+# the budgets of the tree stage. On run r13 the stage repaired hold on
+# those, and sign-off, on the edited tree, read -0.3 ps of hold on the
+# port path tx_tdata[11] to the history writer. The SDC is read again here,
+# on the edited tree, before every repair.
+set ::clock_tree_built 1
+read_sdc $::env(MARAPI_SDC)
+set_propagated_clock [all_clocks]
+marapi_eco_figures "port budgets on the edited tree"
+
 repair_design_helper
+# Faster twins on every path short of the target (eco_swap.tcl), then the
+# sizing repair on what is left.
+source [file join [file dirname [file normalize [info script]]] eco_swap.tcl]
+marapi_swap_paths $::env(MARAPI_ECO_SWAP_TARGET) 4
 # Setup repair by sizing and threshold voltage only. With buffering, on
 # run r12's database, the repair took the worst slack from -19.2 to
 # -39.0 ps on the stage's own timing: each net it buffered went over from
 # its extraction to an estimate. A cell swap keeps its gain once the block
 # is routed again.
+#
+# The stage's setup margin is its own. On the trial of this pass on run
+# r13's base database, the swaps left every endpoint but the U2 adder's
+# two above +11.8 ps on the stage's timing, under the flow's margin of
+# MARAPI_SETUP_MARGIN, so that the sizing repair saw only those two; and
+# the hold repair, bound by the same margin, took the U2 adder's worst
+# path from +0.6 to -5.2 ps. With the stage's own margin the sizing repair
+# works on every endpoint below it, the hold repair is bound by it too,
+# and a last sizing round follows the hold repair: on the same trial the
+# stage then ended at +0.4 ps (the U2 adder) with hold at its margin.
+set ::env(SETUP_SLACK_MARGIN) $::env(MARAPI_ECO_SETUP_MARGIN)
+puts "eco repair margins: setup $::env(SETUP_SLACK_MARGIN) ps, hold $::env(HOLD_SLACK_MARGIN) ps"
 repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing_helper -hold
+repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
 marapi_eco_figures "after repair"
 
 # Only new and resized cells move in legalisation.
