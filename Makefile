@@ -43,7 +43,7 @@ PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_check.tcl
 CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree.tcl flow/scan_restitch.tcl flow/margins.tcl
 ROUTE_INPUTS     = constraints/marapi_ec_func.sdc flow/margins.tcl
 FINAL_INPUTS     = flow/final_pre.tcl
-ECO_INPUTS       = flow/eco.tcl flow/eco_skew.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/margins.tcl flow/final_pre.tcl
+ECO_INPUTS       = flow/eco.tcl flow/eco_skew.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/eco_hold.tcl flow/margins.tcl flow/final_pre.tcl
 
 # Sections of flow/config.mk by their ruled titles, so that a stage reruns
 # only when its own settings change.
@@ -115,19 +115,26 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sum
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-finish do-gds
 
-# The repair and the routing of the eco variant, each in a session of its
-# own, then its finishing and GDS. The flow's run target pipes the log, so
-# success is read from the databases being written.
+# The repair, the routing and the hold touch-up of the eco variant, each in
+# a session of its own (the touch-up in two: FF, then SS), then its
+# finishing and GDS. The flow's run target pipes the log, so success is
+# read from the files being written.
+ECO_RUN = $(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" FLOW_VARIANT=$(ECO_VARIANT)
 eco: $(ECO)/6_final.gds
 $(ECO)/5_route.odb: $(STAMPS)/eco.sum
-	rm -f $(ECO)/5_4_eco_repair.odb $(ECO)/5_4_eco.guide $(ECO)/5_route.odb $(ECO)/5_route.sdc
+	rm -f $(ECO)/5_4_eco_repair.odb $(ECO)/5_4_eco.guide $(ECO)/5_5_eco_route.odb $(ECO)/5_5_eco_route.sdc \
+	    $(ECO)/5_5_eco_route.spef $(ECO)/5_5_eco_hold_swaps.txt $(ECO)/5_route.odb $(ECO)/5_route.sdc
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" FLOW_VARIANT=$(ECO_VARIANT) \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco MARAPI_ECO_INPUT=../base/6_final run
 	test -s $(ECO)/5_4_eco_repair.odb -a -s $(ECO)/5_4_eco_repair.sdc
 	grep -E '^eco' $(ECO_LOGS)/5_4_eco.log
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" FLOW_VARIANT=$(ECO_VARIANT) \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run
+	test -s $(ECO)/5_5_eco_route.odb -a -s $(ECO)/5_5_eco_route.sdc
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold_propose MARAPI_ECO_HOLD_PHASE=propose run
+	test -s $(ECO)/5_5_eco_route.spef -a -f $(ECO)/5_5_eco_hold_swaps.txt
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold_apply MARAPI_ECO_HOLD_PHASE=apply run
 	test -s $(ECO)/5_route.odb -a -s $(ECO)/5_route.sdc
+	grep -E '^eco_hold' $(ECO_LOGS)/5_6_eco_hold_propose.log $(ECO_LOGS)/5_6_eco_hold_apply.log
 $(ECO)/6_final.gds: $(ECO)/5_route.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 

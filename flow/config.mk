@@ -169,6 +169,12 @@ export MARAPI_ECO_STRONG_DELAY_BUFFER = BUFx6f_ASAP7_75t_SL
 # cover that gap and the project's aim of +10 ps at sign-off.
 export MARAPI_ECO_SWAP_TARGET  = 25
 export MARAPI_ECO_SETUP_MARGIN = 25
+# The hold touch-up of the routed ECO database (eco_hold.tcl) swaps cells
+# for slower twins until every hold path at FF reads MARAPI_ECO_HOLD_TARGET
+# (ps) on the sign-off command's extraction, and keeps no swap that leaves
+# a setup path through the cell below MARAPI_ECO_HOLD_SETUP_GUARD at SS.
+export MARAPI_ECO_HOLD_TARGET      = 5
+export MARAPI_ECO_HOLD_SETUP_GUARD = 25
 
 # ---------------------------------------------------------------- reports
 # M8 and M9 have no resistance in the platform, which stops the IR report.

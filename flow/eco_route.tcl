@@ -4,8 +4,8 @@
 #
 # Reads the database that eco.tcl wrote, in a session of its own, routes
 # its nets from their guides, places the fillers again and writes the
-# routed database of the eco flow variant. Its timing is read by the
-# finishing stage's extraction and by the sign-off command.
+# routed database that eco_hold.tcl touches up into the eco flow variant's
+# own (5_route.odb).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_repair.odb 5_4_eco_repair.sdc
@@ -32,6 +32,6 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco_route.sdc
 puts "eco: routed database written"
