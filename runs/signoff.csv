@@ -2,16 +2,16 @@ name,figure,value
 marapi_ec,bench_bins_per_kcycle,1000
 marapi_ec,bench_latency_cycles,6
 marapi_ec,bench_stall_accept_bins,2
-marapi_ec,cell_area_um2,8547.77
+marapi_ec,cell_area_um2,8547.98
 marapi_ec,core_area_um2,45781.3
 marapi_ec,die_area_um2,47664.6
 marapi_ec,excepted_endpoints,336
 marapi_ec,exceptions,14
-marapi_ec,hold_slack_ns,-0.000311
+marapi_ec,hold_slack_ns,0.006712
 marapi_ec,max_delays_ns,0.976562
 marapi_ec,period_ns,0.976562
-marapi_ec,power_mw,77.1957
-marapi_ec,setup_slack_ns,-0.028252
+marapi_ec,power_mw,77.2315
+marapi_ec,setup_slack_ns,0.007418
 marapi_ec,synth_cells,52808
 marapi_ec,timed_endpoints,36826
-marapi_ec,wire_length_um,764393
+marapi_ec,wire_length_um,764298
