@@ -30,18 +30,17 @@ clk_cfg   250 MHz   register port                      none
 
 Insertion delay is the latest arrival of the rising edge at a register or
 SRAM clock pin, counted from the clk_core pin with the 5% derate, and skew is
-the spread of those arrivals. The project's clock report of run r12 measures
+the spread of those arrivals. The project's clock report of run r15 measures
 them on the final layout and the sign-off extraction of the same run, over
 8,222 sinks. Both modes give the same figures, which are listed in the
-following table. At SS the insertion delay of run r12 is 4.3 ps over its
-limit.
+following table, all within the limits.
 
 ====== ==================== =========
 Corner Insertion delay (ps) Skew (ps)
 ====== ==================== =========
-SS     354.3                64.3
-TT     272.2                42.9
-FF     234.6                37.9
+SS     338.9                54.1
+TT     265.6                41.9
+FF     234.2                41.6
 ====== ==================== =========
 
 Each reset is asserted asynchronously and released synchronously inside the
@@ -85,33 +84,33 @@ the drops of the levels add.
 4.2 Power
 ---------
 
-The power of run r12 is that of the sign-off command on the final netlist
+The power of run r15 is that of the sign-off command on the final netlist
 with its extracted parasitics, at TT in the functional mode. The activity is
 taken from the testbench's workload run (``+test=workload``), in which the
 inputs are valid every cycle and ``out_tready`` stays high, with clk_core at
 0.976 ns and clk_cfg at 4 ns over 9,231.5 ns. The run annotates every one of
-the 211,947 pins, clock pins included, so gated clocks count. It has no cell
+the 211,960 pins, clock pins included, so gated clocks count. It has no cell
 delays, so glitch power is not counted. The power is given in the following
 table.
 
 ================================ ==========
 Part                             Power (mW)
 ================================ ==========
-Clock tree                       11.16
+Clock tree                       11.17
 Flip-flops                       8.18
-Logic                            10.06
+Logic                            10.09
 SRAMs, six                       47.79
-Total                            77.18
+Total                            77.23
 ================================ ==========
 
 The specification counts each SRAM at 5 mW. These 30.00 mW are added to the
-17.79 mW of the SRAMs' Liberty view in the SRAM figure. Leakage is 0.90 mW of the
-total, and the workload run takes 712.5 nJ.
+17.79 mW of the SRAMs' Liberty view in the SRAM figure. Leakage is 0.91 mW of the
+total, and the workload run takes 713.0 nJ.
 
 4.3 Static drop
 ---------------
 
-The static drop of run r12 is that of the sign-off command at the power of
+The static drop of run r15 is that of the sign-off command at the power of
 section 4.2, with ideal supplies on the M9 supply pins (10 VDD and 11 VSS
 straps). The drops are given in the following table, with the share of the
 block's 2% that they take.
@@ -120,7 +119,7 @@ block's 2% that they take.
 Rail   Drop of 0.7 V   mV    Share of 2%
 ====== =============== ===== =============
 VDD    0.80%           5.62  40%
-VSS    0.75%           5.22  37%
+VSS    0.74%           5.19  37%
 ====== =============== ===== =============
 
 5 Test
@@ -134,9 +133,9 @@ The scan flip-flop of the kit has only an inverted output, so every stage of
 a chain inverts, and a chain's output is true or inverted according to its
 length and the inverters that the flow added between its stages.
 
-The project's scan shift check of run r12 traces the chains in the final
+The project's scan shift check of run r15 traces the chains in the final
 netlist and shifts a pattern through each of them at 200 MHz. Every chain
-passes. The chains of run r12 are given in the following table, where the
+passes. The chains of run r15 are given in the following table, where the
 output is the bit at ``scan_out`` against the bit shifted in at ``scan_in``.
 
 ===== ======== ========== ===========
@@ -181,11 +180,11 @@ signed-off run and from the sign-off command's extraction of it, into
 line, and the flow is then not rebuilt. The abstract and the three timing
 models are also committed under ``views/`` by ``make views-update``, and the
 sign-off command compares the committed files with a fresh build. The
-figures in this section are of the views of run r13. Run r13 has not passed
-sign-off (its setup slack at SS is -28.3 ps inside the block and its hold
-at FF -0.3 ps on one port path), so its views
-show the hand-off as it stands, not a release. The abstract and timing
-models under ``views/`` are those of run r13.
+figures in this section are of the views of run r15, whose ``make
+signoff`` passed sign-off and compared the committed abstract and timing
+models with its own build. The abstract and timing models under
+``views/`` were built from run r14b, whose final database r15 reproduced
+byte for byte.
 
 7.1 Files
 ---------
@@ -245,30 +244,30 @@ because their release is synchronised inside and the SDC removes their hold
 check. ``cfg_wdata`` bits 14, 15, 30 and 31 are read by no register and have
 no arcs.
 
-The following table gives the models of run r13 beside the port budgets.
+The following table gives the models of run r15 beside the port budgets.
 An input figure is the setup and hold, in ps, before and after the rising
 edge at the block's clock pin. An output figure is the largest
 clock-to-output, in ps from that edge, into the specification's 5 fF. The
 budget is the outside delay of the SDC in the functional mode, with a
 minimum of 0. The last row is clk_core's insertion delay from the project's
-clock report of run r13.
+clock report of run r15.
 
 ==================================== ==== ======== ====== ============= ============= =============
 Ports                                Dir  Clock    Budget SS            TT            FF
 ==================================== ==== ======== ====== ============= ============= =============
-rx_tdata, rx_tuser, rx_tvalid        in   clk_core 390    157.2 / 154.1 99.6 / 143.0  65.1 / 139.3
-rx_tready                            out  clk_core 390    432.4         325.5         267.9
-tx_tdata, tx_tuser, tx_tvalid        in   clk_core 530    24.5 / 216.0  3.4 / 175.0   -10.4 / 157.0
-tx_tready                            out  clk_core 530    445.7         337.6         281.4
-out_tdata, out_tuser, out_tvalid     out  clk_core 440    542.1         418.2         355.1
-out_tready                           in   clk_core 440    152.1 / 131.5 99.2 / 122.3  70.8 / 121.5
-cfg_req, cfg_we, cfg_addr, cfg_wdata in   clk_cfg  1600   733.4 / 51.4  488.8 / 57.1  350.6 / 63.9
-cfg_ack, cfg_rdata                   out  clk_cfg  1600   403.2         297.0         236.6
-clk_core insertion delay                  clk_core max    339.4         266.4         235.0
+rx_tdata, rx_tuser, rx_tvalid        in   clk_core 390    159.3 / 153.2 100.7 / 142.7 67.4 / 139.1
+rx_tready                            out  clk_core 390    428.7         323.0         266.0
+tx_tdata, tx_tuser, tx_tvalid        in   clk_core 530    28.5 / 201.9  7.0 / 164.8   -6.8 / 147.6
+tx_tready                            out  clk_core 530    445.3         336.8         280.2
+out_tdata, out_tuser, out_tvalid     out  clk_core 440    540.1         416.0         352.6
+out_tready                           in   clk_core 440    129.3 / 142.3 91.5 / 128.7  68.9 / 124.9
+cfg_req, cfg_we, cfg_addr, cfg_wdata in   clk_cfg  1600   722.3 / 50.1  481.9 / 56.8  345.1 / 64.3
+cfg_ack, cfg_rdata                   out  clk_cfg  1600   407.0         299.1         237.9
+clk_core insertion delay                  clk_core max    338.9         265.6         234.2
                                                    350
 ==================================== ==== ======== ====== ============= ============= =============
 
-In the models of run r12 (not read again on r13's) the clk_core tree path from the pin to the
+In the models of run r12 (not read again on r15's) the clk_core tree path from the pin to the
 registers runs from 244.7 to 332.8 ps at SS, 197.5 to 258.3 ps at TT and
 170.8 to 228.7 ps at FF, and the clk_cfg tree path from 120.2 to 168.6,
 101.5 to 144.7 and 92.2 to 132.4 ps. The scan ports have a budget of 390 ps

@@ -5,13 +5,14 @@ Marapi-EC release notes
 1 Status
 ========
 
-No release of ``marapi_ec`` has been made. Release 1.0 waits for a run
-whose sign-off passes. The latest full run, r13 (``make signoff`` from a
-clean checkout, with its ECO stage redone twice in the same build folder,
-runs/r13_signoff.rst), is not signed off: setup at SS misses by 28.3 ps on
-11 endpoints and hold at FF by 0.3 ps on one port path. No release run was
-made on it. The release run of r12 ended SIGNOFF FAIL on slack
-(runs/r12_signoff.rst, section 4).
+Release 1.0 of ``marapi_ec`` is the final database of run r15, ``make
+signoff`` from a clean checkout of commit df8b8da (runs/r15_signoff.rst).
+That run ended SIGNOFF PASS, with every project check passing; OpenROAD
+crashed once in its ECO stage, and ``make signoff`` was run a second time
+in the same build folder at the same commit, which redid only the ECO
+stage and what follows. The release run, ``make views`` and ``signoff run
+signoff/marapi_ec.toml --release`` on r15's database, ended SIGNOFF PASS (30 passed; lock, frozen, antenna and levels not
+applicable).
 
 2 What a release delivers
 =========================
@@ -21,19 +22,19 @@ sign-off extraction, as described in the integration notes, section 7:
 the GDS, an abstract LEF with pins on M4 and M5 and supply pins on M9, the
 gate netlist with the scan chains stitched and a second one with physical
 cells, SPEF at SS, TT and FF, the SDC of each mode, and Liberty timing
-models at SS, TT and FF. The LEF and the three models of r13 are committed
-under ``views/``.
+models at SS, TT and FF. The LEF and the three models under ``views/`` are
+those of r14b's database, which r15 reproduced byte for byte; r15's
+sign-off compared them with its own build.
 
-3 Figures of run r13
+3 Figures of run r15
 ====================
 
-The figures of r13 are given in the README's targets table and in
-runs/r13_signoff.rst. Setup at SS misses by 28.3 ps on 11 endpoints
-(-114.5 ps in all), in three paths of the tap scheduler and the U2 adder
-of tap 1; hold at FF misses by 0.3 ps on tx_tdata[11]. clk_core insertion
-at SS is 339.4 ps and skew 53.7 ps, within the specification. Function,
-equivalence, crossings, clock pin slew (52.7 ps at TT), signal slew,
-power, static drop, DRC and LVS pass.
+The figures of r15 are given in the README's targets table and in
+runs/r15_signoff.rst. Setup at SS is +7.4 ps (the U2 adder of tap 1) and
+hold at FF +6.7 ps, in both modes. clk_core insertion at SS is 338.9 ps
+and skew 54.1 ps, clock pin slew at TT 52.7 ps. Function, equivalence,
+crossings, signal slew, power (77.2 mW at TT on the workload), static drop
+(0.80% on VDD), DRC and LVS pass. The SLVT share is 4.6% of 58,535 cells.
 
 4 Known limitations
 ===================
@@ -47,6 +48,12 @@ The following limitations are known.
   because the kit has no scan flip-flop with an asynchronous reset.
 * The receiver must drive ``out_tready`` without waiting for ``out_tvalid``
   (integration notes, section 3).
-* The open items of section 3 stand in ``signoff/pending`` with their
-  causes, and the three mutants that survive are listed with their reasons
-  in the specification, section 10.
+* The pending list is empty. The three mutants that survive are listed
+  with their reasons in the specification, section 10.
+* Setup at SS is +7.4 ps, short of the project's own aim of +10 ps (not a
+  limit of the specification), on the U2 adder of tap 1, whose cells are
+  all SLVT (runs/r15_signoff.rst, section 7).
+* The ECO stage reads the constraints again after its clock edits, which
+  replaces port input delays set against a reference register; OpenSTA
+  can crash after such a replacement, and did once in r15. A rerun of
+  ``make signoff`` then redoes only the ECO stage and what follows.

@@ -35,6 +35,16 @@ r13a    a4adbec     GDS, ECO trial on   -31.3      -0.110      +17.4 SS  0      
                     r12's database
 r13     04cdaae to  GDS with ECO stage, -28.3      -0.115      -0.3      0          0       -
         00eda8d     full sign-off
+r14a    c8e3e39     GDS, ECO stage on   +7.4       0           -0.8      0          0       -
+                    r13's base, full
+                    sign-off
+r14b    54c263a     r14a with the hold  +7.4       0           +6.7      0          0       8,548
+                    touch-up, full
+                    sign-off
+r14     455e207     tree stage          -          -           -         -          -       -
+                    (stopped)
+r15     df8b8da     GDS with ECO stage, +7.4       0           +6.7      0          0       8,548
+                    full sign-off
 ======= =========== =================== ========== =========== ========= ========== ======= ===============
 
 Run r02 was placed from the working tree of commit 6a060bf, with the tap
@@ -62,3 +72,14 @@ Run r13 (runs/r13_signoff.rst) is make signoff from a clean checkout of
 after an ECO routing failure; the stages before the ECO stage ran from the
 same files throughout and gave r12's databases byte for byte. Its figures
 are those of the ECO database (ECO stage of a413a59).
+
+Runs r14a, r14b, r14 and r15 are recorded in runs/r15_signoff.rst. r14a is
+make signoff in r13's build folder with the checkout fast-forwarded to
+c8e3e39, which redid only the ECO stage and what follows on r13's base
+database. r14b is r14a's routed ECO database given the hold touch-up of
+54c263a by hand in a scratch folder, with the commands of the Makefile's
+rule, then finished and signed off. r14 was stopped in its tree stage.
+r15 is make signoff from a clean checkout of df8b8da into an empty build
+folder; OpenROAD crashed once in its ECO stage, and make signoff was run a
+second time in the same build folder at the same commit, which redid only
+the ECO stage and what follows. Hold figures from r14a on are at FF.
