@@ -141,9 +141,25 @@ marapi_eco_figures "after the clock edits"
 # those, and sign-off, on the edited tree, read -0.3 ps of hold on the
 # port path tx_tdata[11] to the history writer. The SDC is read again here,
 # on the edited tree, before every repair.
+#
+# It is read into an empty constraint set. The base flow's constraints give
+# each port budget a reference register, and the edited tree gives another,
+# so reading the SDC over them replaces every input delay. OpenSTA deletes
+# a replaced input delay but keeps it in its index by reference pin, which
+# the arrival search reads later: on run r15 this stage stopped once with
+# signal 11 in enqueueRefPinInputDelays, minutes after this read, and ran
+# through four other times on the same database. Clearing the timer empties
+# that index. It drops the parasitics too, so they are estimated and read
+# again first, as above, and the SDC measures the arrivals on the same ones.
+sta::clear_sta
+estimate_parasitics -placement
+read_spef [file join $::env(RESULTS_DIR) 6_eco_edited.spef]
 set ::clock_tree_built 1
 read_sdc $::env(MARAPI_SDC)
 set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
 marapi_eco_figures "port budgets on the edited tree"
 
 repair_design_helper
