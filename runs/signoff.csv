@@ -7,11 +7,11 @@ marapi_ec,core_area_um2,45781.3
 marapi_ec,die_area_um2,47664.6
 marapi_ec,excepted_endpoints,336
 marapi_ec,exceptions,14
-marapi_ec,hold_slack_ns,0.006712
+marapi_ec,hold_slack_ns,0.005294
 marapi_ec,max_delays_ns,0.976562
 marapi_ec,period_ns,0.976562
-marapi_ec,power_mw,77.2315
-marapi_ec,setup_slack_ns,0.007418
+marapi_ec,power_mw,77.2431
+marapi_ec,setup_slack_ns,0.006266
 marapi_ec,synth_cells,52808
 marapi_ec,timed_endpoints,36826
-marapi_ec,wire_length_um,764298
+marapi_ec,wire_length_um,764307
