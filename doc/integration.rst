@@ -30,7 +30,7 @@ clk_cfg   250 MHz   register port                      none
 
 Insertion delay is the latest arrival of the rising edge at a register or
 SRAM clock pin, counted from the clk_core pin with the 5% derate, and skew is
-the spread of those arrivals. The project's clock report of run r15 measures
+the spread of those arrivals. The project's clock report of run r16 measures
 them on the final layout and the sign-off extraction of the same run, over
 8,222 sinks. Both modes give the same figures, which are listed in the
 following table, all within the limits.
@@ -38,9 +38,9 @@ following table, all within the limits.
 ====== ==================== =========
 Corner Insertion delay (ps) Skew (ps)
 ====== ==================== =========
-SS     338.9                54.1
-TT     265.6                41.9
-FF     234.2                41.6
+SS     340.6                54.2
+TT     267.0                41.9
+FF     235.6                41.7
 ====== ==================== =========
 
 Each reset is asserted asynchronously and released synchronously inside the
@@ -84,7 +84,7 @@ the drops of the levels add.
 4.2 Power
 ---------
 
-The power of run r15 is that of the sign-off command on the final netlist
+The power of run r16 is that of the sign-off command on the final netlist
 with its extracted parasitics, at TT in the functional mode. The activity is
 taken from the testbench's workload run (``+test=workload``), in which the
 inputs are valid every cycle and ``out_tready`` stays high, with clk_core at
@@ -96,21 +96,21 @@ table.
 ================================ ==========
 Part                             Power (mW)
 ================================ ==========
-Clock tree                       11.17
+Clock tree                       11.18
 Flip-flops                       8.18
 Logic                            10.09
 SRAMs, six                       47.79
-Total                            77.23
+Total                            77.24
 ================================ ==========
 
 The specification counts each SRAM at 5 mW. These 30.00 mW are added to the
 17.79 mW of the SRAMs' Liberty view in the SRAM figure. Leakage is 0.91 mW of the
-total, and the workload run takes 713.0 nJ.
+total, and the workload run takes 713.1 nJ.
 
 4.3 Static drop
 ---------------
 
-The static drop of run r15 is that of the sign-off command at the power of
+The static drop of run r16 is that of the sign-off command at the power of
 section 4.2, with ideal supplies on the M9 supply pins (10 VDD and 11 VSS
 straps). The drops are given in the following table, with the share of the
 block's 2% that they take.
@@ -118,8 +118,8 @@ block's 2% that they take.
 ====== =============== ===== =============
 Rail   Drop of 0.7 V   mV    Share of 2%
 ====== =============== ===== =============
-VDD    0.80%           5.62  40%
-VSS    0.74%           5.19  37%
+VDD    0.80%           5.61  40%
+VSS    0.75%           5.24  37%
 ====== =============== ===== =============
 
 5 Test
@@ -133,9 +133,9 @@ The scan flip-flop of the kit has only an inverted output, so every stage of
 a chain inverts, and a chain's output is true or inverted according to its
 length and the inverters that the flow added between its stages.
 
-The project's scan shift check of run r15 traces the chains in the final
+The project's scan shift check of run r16 traces the chains in the final
 netlist and shifts a pattern through each of them at 200 MHz. Every chain
-passes. The chains of run r15 are given in the following table, where the
+passes. The chains of run r16 are given in the following table, where the
 output is the bit at ``scan_out`` against the bit shifted in at ``scan_in``.
 
 ===== ======== ========== ===========
@@ -180,11 +180,11 @@ signed-off run and from the sign-off command's extraction of it, into
 line, and the flow is then not rebuilt. The abstract and the three timing
 models are also committed under ``views/`` by ``make views-update``, and the
 sign-off command compares the committed files with a fresh build. The
-figures in this section are of the views of run r15, whose ``make
+figures in this section are of the views of run r16, whose ``make
 signoff`` passed sign-off and compared the committed abstract and timing
 models with its own build. The abstract and timing models under
-``views/`` were built from run r14b, whose final database r15 reproduced
-byte for byte.
+``views/`` were built from run r16a, whose final database and netlist r16
+reproduced byte for byte (its GDS differs only in the structures' dates).
 
 7.1 Files
 ---------
@@ -210,7 +210,7 @@ and layer where it is placed (M4 and M5), and the VDD and VSS pins as the
 M9 straps at the chip grid's pitch of 24 um (10 VDD and 11 VSS straps). It
 obstructs M1 to M7 over the whole outline and, on M8, the 16 supply straps
 of the block. M9 carries only the supply pins. The netlist with physical
-cells holds 171,734 instances, of which 113,201 have no signal pin, and
+cells holds 171,723 instances, of which 113,182 have no signal pin, and
 8,319 scan flip-flops. The kit has one set of extraction rules, so the three
 SPEF files hold the same parasitics and the corners differ by their cell
 libraries only.
@@ -244,30 +244,30 @@ because their release is synchronised inside and the SDC removes their hold
 check. ``cfg_wdata`` bits 14, 15, 30 and 31 are read by no register and have
 no arcs.
 
-The following table gives the models of run r15 beside the port budgets.
+The following table gives the models of run r16 beside the port budgets.
 An input figure is the setup and hold, in ps, before and after the rising
 edge at the block's clock pin. An output figure is the largest
 clock-to-output, in ps from that edge, into the specification's 5 fF. The
 budget is the outside delay of the SDC in the functional mode, with a
 minimum of 0. The last row is clk_core's insertion delay from the project's
-clock report of run r15.
+clock report of run r16.
 
 ==================================== ==== ======== ====== ============= ============= =============
 Ports                                Dir  Clock    Budget SS            TT            FF
 ==================================== ==== ======== ====== ============= ============= =============
-rx_tdata, rx_tuser, rx_tvalid        in   clk_core 390    159.3 / 153.2 100.7 / 142.7 67.4 / 139.1
-rx_tready                            out  clk_core 390    428.7         323.0         266.0
-tx_tdata, tx_tuser, tx_tvalid        in   clk_core 530    28.5 / 201.9  7.0 / 164.8   -6.8 / 147.6
-tx_tready                            out  clk_core 530    445.3         336.8         280.2
-out_tdata, out_tuser, out_tvalid     out  clk_core 440    540.1         416.0         352.6
-out_tready                           in   clk_core 440    129.3 / 142.3 91.5 / 128.7  68.9 / 124.9
-cfg_req, cfg_we, cfg_addr, cfg_wdata in   clk_cfg  1600   722.3 / 50.1  481.9 / 56.8  345.1 / 64.3
-cfg_ack, cfg_rdata                   out  clk_cfg  1600   407.0         299.1         237.9
-clk_core insertion delay                  clk_core max    338.9         265.6         234.2
+rx_tdata, rx_tuser, rx_tvalid        in   clk_core 390    157.3 / 155.2 98.4 / 144.0  65.4 / 140.3
+rx_tready                            out  clk_core 390    436.9         328.5         270.1
+tx_tdata, tx_tuser, tx_tvalid        in   clk_core 530    29.5 / 203.3  7.5 / 166.2   -6.2 / 148.7
+tx_tready                            out  clk_core 530    448.7         339.7         282.8
+out_tdata, out_tuser, out_tvalid     out  clk_core 440    543.7         419.2         355.7
+out_tready                           in   clk_core 440    129.1 / 142.4 90.8 / 128.9  67.8 / 124.4
+cfg_req, cfg_we, cfg_addr, cfg_wdata in   clk_cfg  1600   727.7 / 51.1  485.3 / 56.7  347.8 / 64.0
+cfg_ack, cfg_rdata                   out  clk_cfg  1600   405.4         298.3         237.5
+clk_core insertion delay                  clk_core max    340.6         267.0         235.6
                                                    350
 ==================================== ==== ======== ====== ============= ============= =============
 
-In the models of run r12 (not read again on r15's) the clk_core tree path from the pin to the
+In the models of run r12 (not read again on r16's) the clk_core tree path from the pin to the
 registers runs from 244.7 to 332.8 ps at SS, 197.5 to 258.3 ps at TT and
 170.8 to 228.7 ps at FF, and the clk_cfg tree path from 120.2 to 168.6,
 101.5 to 144.7 and 92.2 to 132.4 ps. The scan ports have a budget of 390 ps

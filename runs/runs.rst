@@ -45,6 +45,11 @@ r14     455e207     tree stage          -          -           -         -      
                     (stopped)
 r15     df8b8da     GDS with ECO stage, +7.4       0           +6.7      0          0       8,548
                     full sign-off
+r16a    96a3307     GDS, ECO stage on   +6.3       0           +5.3      0          0       8,548
+                    r15's base, full
+                    sign-off
+r16     233ed40     GDS with ECO stage, +6.3       0           +5.3      0          0       8,548
+                    full sign-off
 ======= =========== =================== ========== =========== ========= ========== ======= ===============
 
 Run r02 was placed from the working tree of commit 6a060bf, with the tap
@@ -83,3 +88,10 @@ r15 is make signoff from a clean checkout of df8b8da into an empty build
 folder; OpenROAD crashed once in its ECO stage, and make signoff was run a
 second time in the same build folder at the same commit, which redid only
 the ECO stage and what follows. Hold figures from r14a on are at FF.
+
+Runs r16a and r16 are recorded in runs/r16_signoff.rst. r16a is the ECO
+stage of 96a3307, which clears the timer before it reads the constraints
+on the edited tree, run on r15's base database in a scratch folder with
+the commands of the Makefile's rules, then finished, given ``make views``
+and the recording run of the sign-off command. r16 is make signoff from a
+clean checkout of 233ed40 into an empty build folder, run once.
