@@ -5,9 +5,9 @@ Run r17: the adaptation freeze as an ECO on release 1.1's database
 1 Estimate
 ==========
 
-The estimate below was written before the first run of the ECO. The edit
-of flow/freeze_edit.tcl was counted from the script, which builds each gate
-of the change by hand. The rest is an allowance for repair.
+The estimate below was written after the first trial of the edit stage,
+which printed the edit's 38 cells and 76 changed nets, and before the ECO
+was first routed. The rest is an allowance for repair and routing.
 
 ========================== =========== ==================================================
 Figure                     Estimate    Basis
