@@ -67,7 +67,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route final eco outline check-floorplan early image clean FORCE
-.PHONY: test ci signoff views
+.PHONY: test ci signoff signoff-base views
 all: eco
 
 FORCE:
@@ -149,13 +149,22 @@ test:
 	bash tests/reset_xcheck/run.sh
 
 # Continuous integration: the tests, then the flow through placement with its
-# own checks, the floorplan and scan check, and the early sign-off run.
-ci: test check-floorplan early
+# own checks, the floorplan and scan check, the early sign-off run, and the
+# release 1.2 copy's lock, design and bench checks.
+ci: test check-floorplan early freeze-ci
 
-# The whole sign-off of a clean checkout, every stage rebuilt as needed.
-# The views are built from a first extraction run, so that the sign-off
-# run can compare the committed LEF and timing models with them.
-signoff: $(FINAL)/6_final.gds
+# The whole sign-off of a clean checkout, every stage rebuilt as needed:
+# release 1.1 (signoff-base), then the freeze ECO on its final database
+# (signoff-freeze, flow/freeze.mk). The views are built from a first
+# extraction run, so that the sign-off run can compare the committed LEF
+# and timing models with them.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-freeze || status=1; \
+	exit $$status
+
+signoff-base: $(FINAL)/6_final.gds
 	status=0; \
 	$(SIGNOFF) --only parasitics --out $(FLOW_DIR)/../signoff-extraction || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_PARASITICS=$(FLOW_DIR)/../signoff-extraction/parasitics || status=1; \
@@ -186,3 +195,4 @@ clean:
 include flow/checks.mk
 include flow/views.mk
 include flow/image.mk
+include flow/freeze.mk

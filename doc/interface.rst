@@ -80,8 +80,8 @@ writes. Every access is acknowledged.
 ======= ============ ======= ==========================================================================
 Address Name         Access  Fields
 ======= ============ ======= ==========================================================================
-0x000   ID           RO      [31:16] 0x4543, [15:8] version 0x01, [7:0] T
-0x001   CONTROL      RW      [0] ENABLE (reset 0)
+0x000   ID           RO      [31:16] 0x4543, [15:8] version 0x02, [7:0] T
+0x001   CONTROL      RW      [0] ENABLE (reset 0), [1] FREEZE (reset 0, cleared by a core reset)
 0x002   STEP         RW      [4:0] step s (reset 12); a field value below 8 stores 8, above 23 stores 23
 0x003   NBINS        RW      [10:0] bins per symbol (reset 1920); a field value below 24 stores 24, above
                              1920 stores 1920
@@ -102,6 +102,31 @@ meets a core reset has no effect. CONTROL, STEP, NBINS and TAP_INDEX are stored 
 read back without a crossing. Writes to CONTROL, STEP, NBINS and TAP_CLEAR,
 and every access to TAP_DATA, STATUS and SYMBOLS, are acknowledged only after
 the core has taken them.
+
+2.2.1 FREEZE (from release 1.2)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+FREEZE stops adaptation without stopping cancellation. It is a host control
+like ENABLE. A symbol whose sampled FREEZE is 1 is cancelled exactly as
+before with the taps that it finds, and no tap is written back for any of its
+bins, whether its start beat marks it as a train symbol or not.
+``out_tuser`` still carries each bin's ``rx_tuser``. A symbol whose FREEZE is
+0 trains as in section 3.2 of the block specification.
+
+FREEZE is stored on clk_cfg and travels to the core in every load of the
+control values, that is with every write to CONTROL, STEP or NBINS and with
+the reload after a reset. A write to STEP or NBINS carries the stored FREEZE
+and leaves it as it is. The core samples FREEZE together with the enable, the
+step and NBINS when the start-of-symbol bin enters S1. A FREEZE write in the
+middle of a symbol therefore takes effect at the next start of symbol, and
+the write-back of an earlier symbol that is still in the update stages
+completes.
+
+A core reset clears the stored FREEZE on the same event that sets CORE_RESET,
+because the taps that it held are cleared as well. The reload after the core
+reset carries 0, and CONTROL reads FREEZE as 0. A configuration reset clears
+it with the rest of the register file. With FREEZE at 0 the block behaves
+cycle for cycle as release 1.1, whose ID version is 0x01.
 
 2.3 Status bits
 ---------------
@@ -154,6 +179,20 @@ Control write during a symbol                 Taken at the next receive start of
                                               acknowledged later applies to that symbol or the
                                               next, either being allowed
 Two tap clears before one start of symbol     One clear
+FREEZE write during a symbol (from release     Taken at the next receive start of symbol, as any
+1.2)                                          control write. The symbol in flight trains or not
+                                              as it was sampled
+FREEZE set against a tap clear (from release  The clear takes effect as usual. Taps of a frozen
+1.2)                                          symbol after the clear stay zero
+FREEZE set against a host tap read or write   Host accesses behave as with FREEZE at 0. A host
+(from release 1.2)                            write to a tap keeps its value over frozen symbols
+Core reset while FREEZE is set (from release  FREEZE is cleared with the taps. CONTROL reads 0 in
+1.2)                                          FREEZE, and the next train symbol trains
+Configuration reset while FREEZE is set (from FREEZE returns to 0 with the register file, and the
+release 1.2)                                  reload carries 0 to the core
+FREEZE write while out_tready is held low     Acknowledged once the core has taken it; the
+(from release 1.2)                            sampling waits for the next start of symbol to
+                                              enter S1
 ============================================= =====================================================
 
 4 Resets
@@ -184,7 +223,8 @@ transmit history (every slot empty), sets every tap cleared (every tap reads
 zero), resets the symbol numbering and clears the core status bits.
 ``rx_tready``, ``tx_tready`` and ``out_tvalid`` are low from the assertion
 until the register port has loaded the control values into the core again.
-The register port is not reset. An access waiting on the core when the core
+The register port is not reset, but from release 1.2 the core reset clears
+FREEZE on the event that sets CORE_RESET. An access waiting on the core when the core
 reset is seen completes without effect, reads zero and sets CORE_RESET. The
 next access waits until the control values are loaded.
 Bins in flight at the reset are lost.

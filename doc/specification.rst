@@ -138,6 +138,11 @@ The following rules decide which bins are cancelled and trained.
 * Bins before the first start of symbol, and bins at k >= NBINS, pass with
   y = r and no update. They set RX_UNFRAMED and RX_OVERLENGTH.
 * While the enable is low, bins pass with y = r and no update.
+* From release 1.2, FREEZE (CONTROL bit 1) is sampled with the enable at the
+  start of symbol. A symbol whose FREEZE is 1 is cancelled with the taps
+  that it finds and writes back no tap, train symbol or not. Its
+  ``out_tuser`` is unchanged. In the bin sequencer the start beat's train
+  bit is gated by the sampled FREEZE on its way into the train logic only.
 * X of a symbol that has not been received since reset or since a tap clear
   reads as zero. X of bin k of a symbol whose transmit length is at most k
   reads as zero (see 5.4).
@@ -347,7 +352,7 @@ clocks.
 
 The register file lives on clk_cfg. A transfer is a request held with stable
 address and data until a one-cycle acknowledge, which carries read data.
-Control values (enable, step, NBINS) and tap clears reach clk_core through a
+Control values (enable, step, NBINS and, from release 1.2, FREEZE) and tap clears reach clk_core through a
 toggle handshake whose toggle passes three synchroniser stages, and take
 effect at the next receive start of symbol. Host tap accesses and status
 reads cross the same handshake and are acknowledged after completion.
@@ -459,11 +464,13 @@ after ``out_tready`` is sampled low. Two faults of the sign-off
 configuration show the workload run failing. ``rx_bubble_per_symbol`` lowers
 ``rx_tready`` for one cycle after each start of symbol, which gives 999 on
 every symbol. ``start_bin_held`` holds each start-of-symbol bin three more
-cycles in S0, which gives a latency of 9 cycles at an unchanged rate. On the
-synthesised and final netlists of run r08 every run passed from three random
-starts and from all ones, but with an earlier testbench that had neither the
-host releases nor the reset windows of 10.1. Those netlists predate commit
-3339f4a and have not been run against the present testbench.
+cycles in S0, which gives a latency of 9 cycles at an unchanged rate.
+
+The gate simulation check of run r16 (commit 233ed40, release 1.1) ran all
+twelve bench runs of the present testbench on the synthesised netlist and on
+the final netlist, each from three random starts and from all ones. All 96
+simulations passed. Release 1.2 runs its own patched testbench on its own
+synthesised and final netlists in the same way.
 
 10.1 Derived rules
 ------------------

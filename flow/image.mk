@@ -8,6 +8,10 @@ IMAGE_DIR ?= $(FLOW_DIR)/../picture
 # command line, and then the flow's results are neither needed nor rebuilt.
 IMAGE_DATABASE ?= $(FINAL)/6_final.odb
 
+# Instances whose names match IMAGE_MARK (a regular expression) are ringed.
+IMAGE_MARK       ?=
+IMAGE_MARK_LABEL ?=
+
 IMAGE_OUT := $(abspath $(IMAGE_DIR))
 
 .PHONY: layout-image
@@ -21,6 +25,7 @@ $(IMAGE_OUT)/final_layout.png: $(IMAGE_DATABASE) scripts/layout_image.py
 	echo 'read_db $(abspath $(IMAGE_DATABASE)); write_def $(@D)/final_layout.def' \
 	    | openroad -exit -no_init -threads 1 /dev/stdin > $(@D)/final_layout.log 2>&1 \
 	    || { tail -5 $(@D)/final_layout.log; exit 1; }
-	DEF=$(@D)/final_layout.def IMAGE=$@ klayout -zz -r scripts/layout_image.py >> $(@D)/final_layout.log 2>&1 \
+	DEF=$(@D)/final_layout.def IMAGE=$@ MARK='$(IMAGE_MARK)' MARK_LABEL='$(IMAGE_MARK_LABEL)' \
+	    klayout -zz -r scripts/layout_image.py >> $(@D)/final_layout.log 2>&1 \
 	    || { tail -5 $(@D)/final_layout.log; exit 1; }
 	@tail -1 $(@D)/final_layout.log

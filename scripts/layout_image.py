@@ -44,7 +44,8 @@ die = top.bbox()
 # Each layer is drawn over the ones before it.
 classes = [("die", 0x606060), ("filler", 0x2c2c2c), ("logic", 0x3c9c3c), ("flop", 0xd04040),
            ("sram", 0x3858b0), ("sram_edge", 0xc8d0f0),
-           ("west", 0x40d0f0), ("north", 0xf0a020), ("east", 0xf060f0), ("south", 0xf0f040)]
+           ("west", 0x40d0f0), ("north", 0xf0a020), ("east", 0xf060f0), ("south", 0xf0f040),
+           ("marked", 0xffffff)]
 colors = dict(classes)
 picture = pya.Layout()
 picture.dbu = source.dbu
@@ -64,6 +65,11 @@ def class_of(master):
 cell.shapes(layers["die"]).insert(pya.Path([pya.Point(die.left, die.bottom), pya.Point(die.left, die.top),
                                             pya.Point(die.right, die.top), pya.Point(die.right, die.bottom),
                                             pya.Point(die.left, die.bottom)], 400))
+# Cells whose instance name matches MARK (an ECO's cells) get a ring, since
+# a cell is about one pixel wide.
+mark = re.compile(os.environ["MARK"]) if os.environ.get("MARK") else None
+marked = 0
+
 macros = 0
 for instance in top.each_inst():
     master = instance.cell.name
@@ -72,6 +78,11 @@ for instance in top.each_inst():
     box = instance.bbox()
     kind = class_of(master)
     cell.shapes(layers[kind]).insert(box)
+    if mark and mark.search(instance.property(lefdef.instance_property_name) or ""):
+        ring = box.enlarged(3000, 3000)
+        cell.shapes(layers["marked"]).insert(pya.Path([ring.p1, pya.Point(ring.left, ring.top), ring.p2,
+                                                       pya.Point(ring.right, ring.bottom), ring.p1], 700))
+        marked += 1
     if kind != "sram":
         continue
 
@@ -88,6 +99,8 @@ for instance in top.each_inst():
 
 if macros == 0:
     fail("no SRAM macro found in %s" % os.environ["DEF"])
+if mark and marked == 0:
+    fail("no cell matches %s in %s" % (os.environ["MARK"], os.environ["DEF"]))
 
 # ---------------------------------------------------------------- signal pins by edge
 # Pins are 24 nm wide, far below one pixel, so each is drawn as a tick that
@@ -142,7 +155,10 @@ for edge, pins in edges.items():
 
 # ---------------------------------------------------------------- legend
 # Texts take the color of their layer, so the legend is one text per class.
-for row, (kind, text) in enumerate((("flop", "flip-flops"), ("logic", "logic"))):
+legend = [("flop", "flip-flops"), ("logic", "logic")]
+if mark:
+    legend.append(("marked", os.environ.get("MARK_LABEL", "marked cells")))
+for row, (kind, text) in enumerate(legend):
     label = pya.Text(text, pya.Trans(die.right, die.bottom - 2000 - row * 7000))
     label.halign, label.valign = pya.Text.HAlignRight, pya.Text.VAlignTop
     cell.shapes(layers[kind]).insert(label)
@@ -159,7 +175,7 @@ while not node.at_end():
     name = picture.get_info(properties.layer_index()).name
     properties.fill_color = colors[name]
     properties.frame_color = colors[name]
-    properties.dither_pattern = 1 if name in ("die", "sram_edge") else 0
+    properties.dither_pattern = 1 if name in ("die", "sram_edge", "marked") else 0
     node.next()
 view.max_hier()
 
@@ -189,5 +205,5 @@ with open(os.environ["IMAGE"], "wb") as image:
     image.write(chunk(b"PLTE", b"".join(struct.pack(">I", color)[1:] for color in entries)))
     image.write(chunk(b"IDAT", zlib.compress(bytes(rows), 9)))
     image.write(chunk(b"IEND", b""))
-print("layout_image: %s, %d x %d, %d colors, %d macros, %d pins" %
-      (os.environ["IMAGE"], width, height, len(palette), macros, sum(len(pins) for pins in edges.values())))
+print("layout_image: %s, %d x %d, %d colors, %d macros, %d pins, %d cells marked" %
+      (os.environ["IMAGE"], width, height, len(palette), macros, sum(len(pins) for pins in edges.values()), marked))
