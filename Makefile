@@ -167,7 +167,8 @@ signoff:
 signoff-base: $(FINAL)/6_final.gds
 	status=0; \
 	$(SIGNOFF) --only parasitics --out $(FLOW_DIR)/../signoff-extraction || status=1; \
-	$(MAKE) --no-print-directory views VIEWS_PARASITICS=$(FLOW_DIR)/../signoff-extraction/parasitics || status=1; \
+	$(MAKE) --no-print-directory -j 4 views handoff-timing VIEWS_PARASITICS=$(FLOW_DIR)/../signoff-extraction/parasitics \
+	    || status=1; \
 	$(SIGNOFF) --out $(FLOW_DIR)/../signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

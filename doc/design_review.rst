@@ -78,7 +78,32 @@ S6   serious  The start bin's word fetch began only when the bin      Word 0 of 
               214-cycle sweep gave about 220                          sweeping the memory
 ==== ======== ====================================================== ======================================================= ===========================================
 
-4 Checks seen to fail
+4 Review of release 1.2
+=======================
+
+The adaptation freeze (CONTROL bit 1), made as an ECO on release 1.1's
+routed database, was reviewed by one reviewer who had no part in the plan,
+against the requirements, the plan and the released design. The findings
+are listed below. Bench runs are those of the patched testbench.
+
+==== ======== ====================================================== ======================================================= ===========================================
+Id   Severity Failing case                                           Fix                                                     Covered by
+==== ======== ====================================================== ======================================================= ===========================================
+E1   serious  A new clk_core flip-flop on chain 1, 2, 3, 5, 6 or 7   The new clk_core flip-flop joins chain 0 or 4 (1,025    the floorplan and scan check and the scan
+              makes 1,027 against 1,025 and fails the chain balance   each), the new clk_cfg flip-flop chain 8                shift check on the ECO database (run r17)
+E2   serious  The edit had no named place: gating the enable also     The start bin's train bit is gated by ctrl_freeze on    equivalence on the unrouted edit and on the
+              gates the pass decision, and gating current_train at    its way into the train logic only (the start term of    final netlist (run r17); ``control``: a
+              its input stops training inside a symbol in flight      s1_train and the load of current_train), by a netlist   FREEZE write after 40 bins of a symbol
+                                                                      edit proved equivalent to the patched synthesis         takes effect at the next start of symbol
+E3   serious  Rerouting only the changed nets had failed before       Only the changed nets are rerouted; on DRT-1231 the     the ECO's goals (cells added, none moved,
+              (run r12), while rerouting every net moved setup on     wires of the stopped pin's instance are removed and     nets rerouted) and slack in both modes at
+              cells the ECO does not own                              the route is run again; the whole block last            SS and FF (run r17)
+E4   serious  A core reset clears the taps but left FREEZE set, so    A core reset clears the stored FREEZE on the event      ``reset_traffic``: a core reset in a frozen
+              every later symbol stayed frozen at zero taps           that sets CORE_RESET; the reload carries 0              symbol, CONTROL then reads 0 in FREEZE and
+                                                                                                                              three train symbols change every probed tap
+==== ======== ====================================================== ======================================================= ===========================================
+
+5 Checks seen to fail
 =====================
 
 Most bench checks named above were seen to fail once on a faulty behaviour,
@@ -91,3 +116,11 @@ a host write (R3). The floorplan check of CI failed on a macro turned R90
 (R7) and on the run r05 database with flipped macros off the M4 tracks. No
 planted fault was recorded for R2, whose runs compare trained taps under
 random stalls.
+
+Nine faults of the release 1.2 configuration break the patched RTL, and
+each was seen to fail a bench run of the patched testbench: the freeze
+gate dropped (E2, ``control``), FREEZE taken per bin (E2, ``control``), a
+STEP or an NBINS write that clears FREEZE (``control``), a core reset that
+keeps it (E4, ``reset_traffic``), a configuration reset that keeps it
+(``reset_traffic``), the ID version left at 0x01 (``host``), and FREEZE
+blocking a host tap write (``host``) or a tap clear (``control``).

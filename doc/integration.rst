@@ -221,15 +221,86 @@ libraries only.
 The SDC of each mode is that of the block's sign-off with two changes. The
 inputs have no driving cell, because the top's own cells drive them and
 ``write_timing_model`` would add the driver's delay on the clock pins (about
-25 ps) to every arc. The port budgets are given against the clock at the
-block's pins, because a top that reads the block as a macro cannot name
-its registers. In sign-off the same figures count from the mean clock
-arrival at the registers, which lies about one insertion delay (table of
-section 7.3) after the edge at the pin. Read literally, the hand-off SDC
-moves every budget about one insertion delay earlier, so the timing models,
-not the SDC, carry the block's real requirements at its pins. Clocks,
-uncertainty, case analysis, the clock crossings and the raw reset
-exceptions, with their reasons, are unchanged.
+25 ps) to every arc. The port budgets, which sign-off counts from the mean
+clock arrival at the registers of each clock, are given against the clock
+arrival at one named register of the block (``-reference_pin`` on its clock
+pin). Clocks, uncertainty, case analysis, the clock crossings and the raw
+reset exceptions, with their reasons, are unchanged.
+
+Sign-off takes the register nearest the mean arrival afresh at each corner,
+so its register at SS is not the one at FF. The hand-off SDC names one
+register for each clock, whose early and late arrivals lie nearest those of
+sign-off's registers at both SS and FF. Both arrivals are matched, because
+setup counts from the late one and hold from the early one, and two
+registers with the same mean arrival can differ in each by more than 1 ps.
+``make views`` finds the registers on the final layout and its extraction,
+in one session for each corner and mode as in sign-off, and the SDC is
+built again whenever the netlist or the parasitics change. A top that
+instantiates the block puts the instance's name in front of the pin. The
+registers of run r16 are given in the following table, with the largest
+difference of their arrivals from those of sign-off's registers. Both modes
+give the same registers.
+
+======== ============================================= ============================================= ===============
+Clock    Register of the hand-off SDC                  Sign-off's registers at SS and FF             Difference (ps)
+======== ============================================= ============================================= ===============
+clk_core ``u_tap_scheduler/cleared[1][152]$_DFFE_PP_`` ``u_hist_reader/entry_mask[0][33]$_DFFE_PP_`` 0.20
+                                                       ``u_reg_port/core_data[29]$_DFFE_PP_``
+clk_cfg  ``u_reg_port/msg_data[2]$_DFFE_PP_``          ``u_reg_port/nbins[10]$_SDFFE_PN1P_``         0.69
+                                                       ``u_reg_port/tap_index_bin[2]$_SDFFE_PN0P_``
+======== ============================================= ============================================= ===============
+
+``make handoff-timing`` holds the hand-off SDC to sign-off. It times the
+block alone at SS and FF, one corner a session, from the netlist, SPEF and
+hand-off SDC of each mode in ``sta``, with the driving cell of the block's
+sign-off on the inputs so that both sides see the same transitions. It
+times the same netlist and SPEF with the flow's own constraints as sign-off
+reads them, and fails where the worst setup or hold slack of a port group
+differs from sign-off's by more than 1 ps. That tolerance lies above the
+0.69 ps by which the clk_cfg register misses sign-off's at one corner, and
+far below any margin that the top budgets from. The sign-off figures equal
+those of the sign-off run's own reports wherever these name the port, which
+they do for every output.
+
+The following table gives the worst slack of each port group in run r16,
+in ps, as sign-off times it, and the largest difference of the hand-off
+SDC's slack from it over the four figures of the row, positive where the
+hand-off SDC is looser.
+
+==================================== ========== ======== ======= ======== ======= ==========
+Ports                                Mode       SS setup SS hold FF setup FF hold Difference
+==================================== ========== ======== ======= ======== ======= ==========
+rx_tdata, rx_tuser, rx_tvalid        func       64.9     72.1    262.6    16.6    -0.20
+rx_tready                            func       389.1    126.4   475.8    61.0    0.20
+tx_tdata, tx_tuser, tx_tvalid        func       42.4     29.5    191.1    8.8     -0.19
+tx_tready                            func       188.4    171.4   296.8    95.8    0.20
+out_tready                           func       41.9     88.2    208.3    33.0    -0.20
+out_tdata, out_tuser, out_tvalid     func       226.3    97.7    335.5    51.8    0.20
+cfg_req, cfg_we, cfg_addr, cfg_wdata func       1353.9   55.9    1791.3   18.0    -0.69
+cfg_ack, cfg_rdata                   func       1995.3   110.0   2140.0   55.5    0.69
+scan_en, scan_in                     func       337.4    25.4    436.9    16.1    -0.20
+scan_out                             func       294.7    88.5    403.6    41.7    0.20
+rx_tdata, rx_tuser, rx_tvalid        scan_shift 2478.3   72.1    2676.1   16.6    -0.20
+rx_tready                            scan_shift 2802.5   126.4   2889.3   61.0    0.20
+tx_tdata, tx_tuser, tx_tvalid        scan_shift 2595.8   29.5    2744.6   8.9     -0.20
+tx_tready                            scan_shift 2741.8   171.4   2850.3   95.8    0.20
+out_tready                           scan_shift 2505.3   88.2    2671.7   33.0    -0.20
+out_tdata, out_tuser, out_tvalid     scan_shift 2689.7   97.7    2798.9   51.8    0.20
+cfg_req, cfg_we, cfg_addr, cfg_wdata scan_shift 1953.9   55.9    2391.3   18.0    -0.69
+cfg_ack, cfg_rdata                   scan_shift 2595.3   110.0   2740.0   55.5    0.69
+scan_en, scan_in                     scan_shift 2722.1   25.4    2793.6   16.1    0.36
+scan_out                             scan_shift 2708.1   88.5    2796.8   41.7    -0.36
+==================================== ========== ======== ======= ======== ======= ==========
+
+The SDC of the views first built from run r16 gave the budgets against the
+clock at the block's pins. Timed in the same way, it differed from sign-off
+in every group by the late arrival of sign-off's register in setup and by
+the early one in hold. For clk_core these were 314.8 and 272.8 ps at SS
+and 212.5 and 184.5 ps at FF, and for clk_cfg 169.1 and 147.7 ps at SS and
+121.0 and 104.4 ps at FF. Input setup and output hold were looser by these
+amounts, and input hold and output setup tighter, so that a top that read
+that SDC saw hold misses of up to 247.4 ps at the inputs where sign-off has
+none. ``make handoff-timing`` fails on that SDC in all 40 rows.
 
 7.3 Timing models
 -----------------
@@ -242,7 +313,11 @@ clk_core or clk_cfg, and no path from an input to an output. The build fails
 where an arc is missing. The raw resets have setup (recovery) arcs only,
 because their release is synchronised inside and the SDC removes their hold
 check. ``cfg_wdata`` bits 14, 15, 30 and 31 are read by no register and have
-no arcs.
+no arcs. The models do not depend on the port budgets, because
+``write_timing_model`` times each input from an arrival of its own and each
+output from the clock edge. Built with the SDC of section 7.2, they are
+identical, byte for byte, to those built with budgets against the clock
+pins.
 
 The following table gives the models of run r16 beside the port budgets.
 An input figure is the setup and hold, in ps, before and after the rising

@@ -109,7 +109,7 @@ $(FREEZE)/6_final.odb $(FREEZE)/6_final.v: $(FREEZE)/6_final.gds
 	@test -f $@
 
 # ---------------------------------------------------------------- views
-FREEZE_VIEWS = $(MAKE) --no-print-directory views VIEWS_DIR=$(FREEZE_DIR)/views VIEWS_CONFIG=$(FREEZE_CONFIG) \
+FREEZE_VIEWS = $(MAKE) --no-print-directory -j 4 views VIEWS_DIR=$(FREEZE_DIR)/views VIEWS_CONFIG=$(FREEZE_CONFIG) \
     VIEWS_DATABASE=$(FREEZE)/6_final.odb VIEWS_NETLIST=$(FREEZE)/6_final.v VIEWS_GDS=$(FREEZE)/6_final.gds
 
 freeze-views: $(FREEZE)/6_final.gds
@@ -144,7 +144,7 @@ freeze-ci: $(FREEZE_SOURCE)/design.json
 signoff-freeze: $(FREEZE)/6_final.gds $(FREEZE)/1_2_yosys.v $(FREEZE_SOURCE)/design.json
 	status=0; \
 	$(FREEZE_SIGNOFF) --only parasitics --out $(FREEZE_DIR)/signoff-extraction || status=1; \
-	$(FREEZE_VIEWS) VIEWS_PARASITICS=$(FREEZE_DIR)/signoff-extraction/parasitics || status=1; \
+	$(FREEZE_VIEWS) handoff-timing VIEWS_PARASITICS=$(FREEZE_DIR)/signoff-extraction/parasitics || status=1; \
 	$(FREEZE_SIGNOFF) --out $(FREEZE_DIR)/signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks $(FREEZE_CHECKS) || status=1; \
 	exit $$status

@@ -28,10 +28,15 @@ while {[catch {detailed_route {*}$route_args} message]} {
     if {$attempt > 3 || ![regexp {DRT-1231} $message]} {
         error "freeze: detailed routing failed: $message"
     }
+    # The router names the pin in its log only, not in the error.
+    set file [open $::env(LOG_DIR)/7_2_freeze_route.log]
+    set log [read $file]
+    close $file
     set cleared 0
-    foreach {match name} [regexp -all -inline {([^ ,:]+/[^ ,:/]+)} $message] {
-        set inst [$block findInst [file dirname $name]]
+    foreach {match name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log] {
+        set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
         if {$inst eq "NULL"} continue
+        puts "freeze route: clearing the nets of [$inst getName]"
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

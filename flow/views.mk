@@ -27,7 +27,7 @@ VIEWS_FILES   = $(VIEWS_LEF) $(VIEWS_LIBERTY) $(VIEWS_OUT)/marapi_ec.gds \
                 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/marapi_ec_$(corner).spef) \
                 $(VIEWS_SDC)
 
-.PHONY: views views-update
+.PHONY: views views-update handoff-timing
 
 views: $(VIEWS_FILES) $(VIEWS_OUT)/logs/models.log
 
@@ -49,8 +49,27 @@ $(VIEWS_OUT)/marapi_ec_%.spef: $(VIEWS_PARASITICS)/%.spef
 	cp $< $@
 
 # ---------------------------------------------------------------- constraints
-$(VIEWS_OUT)/marapi_ec_%.sdc: constraints/marapi_ec_%.sdc scripts/views/views_sdc.tcl
-	tclsh scripts/views/views_sdc.tcl $< $@
+# The port budgets refer to a register of the final layout, chosen from
+# sign-off's own at SS and FF, one corner a session as in sign-off. The stem
+# is MODE_CORNER.
+VIEWS_REFERENCE_CORNERS = SS FF
+VIEWS_REFERENCES        = $(VIEWS_OUT)/references
+
+$(VIEWS_REFERENCES)/marapi_ec_%.tsv: $(VIEWS_NETLIST) $(VIEWS_LAYOUT) $(VIEWS_PARASITICS)/SS.spef $(VIEWS_PARASITICS)/FF.spef \
+                                     $(wildcard constraints/marapi_ec_*.sdc) scripts/views/reference_registers.tcl
+	@mkdir -p $(@D) $(VIEWS_OUT)/logs
+	stem=$*; MARAPI_VIEWS_MODE=$${stem%_*} MARAPI_VIEWS_CORNER=$${stem##*_} \
+	MARAPI_VIEWS_LAYOUT=$(abspath $(VIEWS_LAYOUT)) MARAPI_VIEWS_PARASITICS=$(abspath $(VIEWS_PARASITICS)) \
+	MARAPI_VIEWS_REFERENCES=$@ MARAPI_VIEWS_WORK=$(VIEWS_OUT)/work/references_$* FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads 1 scripts/views/reference_registers.tcl > $(VIEWS_OUT)/logs/references_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_OUT)/logs/references_$*.log; exit 1; }
+	@grep '^reference' $(VIEWS_OUT)/logs/references_$*.log
+
+.PRECIOUS: $(VIEWS_REFERENCES)/marapi_ec_%.tsv
+
+$(VIEWS_OUT)/marapi_ec_%.sdc: constraints/marapi_ec_%.sdc scripts/views/views_sdc.tcl \
+                              $(foreach corner,$(VIEWS_REFERENCE_CORNERS),$(VIEWS_REFERENCES)/marapi_ec_%_$(corner).tsv)
+	tclsh scripts/views/views_sdc.tcl $< $@ $(filter %.tsv,$^)
 
 # ---------------------------------------------------------------- abstract and physical netlist
 $(VIEWS_LEF) $(VIEWS_OUT)/marapi_ec.pg.v &: $(VIEWS_DATABASE) $(VIEWS_LAYOUT) scripts/views/layout_views.tcl
@@ -73,6 +92,46 @@ $(VIEWS_OUT)/marapi_ec_%.lib: $(VIEWS_NETLIST) $(VIEWS_LAYOUT) $(VIEWS_PARASITIC
 	    sta -no_splash -exit -threads 1 scripts/views/timing_model.tcl > $(VIEWS_OUT)/logs/model_$*.log 2>&1 \
 	    || { grep -v 'Warning 1212' $(VIEWS_OUT)/logs/model_$*.log | tail -20; exit 1; }
 
-$(VIEWS_OUT)/logs/models.log: $(VIEWS_LIBERTY) scripts/views/check_models.py signoff/marapi_ec.toml
-	python3 scripts/views/check_models.py --config signoff/marapi_ec.toml $(VIEWS_LIBERTY) > $@.new 2>&1; \
+# The sign-off configuration whose unread inputs have no arcs.
+VIEWS_CONFIG ?= signoff/marapi_ec.toml
+
+$(VIEWS_OUT)/logs/models.log: $(VIEWS_LIBERTY) scripts/views/check_models.py $(VIEWS_CONFIG)
+	python3 scripts/views/check_models.py --config $(VIEWS_CONFIG) $(VIEWS_LIBERTY) > $@.new 2>&1; \
 	    status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
+
+# ---------------------------------------------------------------- port timing of the hand-off
+# The block alone, timed from the netlist, SPEF and hand-off SDC in sta, and
+# from the same files with the flow's own constraints as sign-off reads them.
+# Each port group's worst setup and hold slack must agree within 1 ps. One
+# named register cannot sit on sign-off's own at both corners (0.69 ps off in
+# run r16), and 1 ps is far below any margin that the top budgets from.
+# Another SDC can be checked with HANDOFF_SDC_DIR and PORT_TIMING_DIR.
+HANDOFF_SDC_DIR     ?= $(VIEWS_OUT)
+PORT_TIMING_DIR     ?= $(VIEWS_OUT)/port_timing
+PORT_TIMING_SIGNOFF  = $(VIEWS_OUT)/port_timing/signoff
+PORT_TIMING_CORNERS  = SS FF
+PORT_TIMING_RUNS     = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(PORT_TIMING_CORNERS),$(mode)_$(corner)))
+PORT_TIMING_INPUTS   = $(VIEWS_PARASITICS)/SS.spef $(VIEWS_PARASITICS)/FF.spef scripts/views/port_timing.tcl
+
+handoff-timing: $(foreach run,$(PORT_TIMING_RUNS),$(PORT_TIMING_SIGNOFF)/$(run).tsv $(PORT_TIMING_DIR)/handoff/$(run).tsv) \
+                scripts/views/port_timing_table.tcl
+	tclsh scripts/views/port_timing_table.tcl 1.0 $(PORT_TIMING_SIGNOFF) $(PORT_TIMING_DIR)/handoff $(PORT_TIMING_RUNS) \
+	    > $(PORT_TIMING_DIR)/table.txt; status=$$?; cat $(PORT_TIMING_DIR)/table.txt; exit $$status
+
+$(PORT_TIMING_SIGNOFF)/%.tsv: $(VIEWS_LAYOUT) $(wildcard constraints/marapi_ec_*.sdc) $(PORT_TIMING_INPUTS)
+	@mkdir -p $(@D) $(VIEWS_OUT)/logs
+	stem=$*; MARAPI_PORT_KIND=signoff MARAPI_PORT_MODE=$${stem%_*} MARAPI_PORT_CORNER=$${stem##*_} \
+	MARAPI_VIEWS_LAYOUT=$(abspath $(VIEWS_LAYOUT)) MARAPI_VIEWS_PARASITICS=$(abspath $(VIEWS_PARASITICS)) \
+	MARAPI_PORT_SLACKS=$@ MARAPI_PORT_WORK=$(VIEWS_OUT)/work/signoff_$* FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads 1 scripts/views/port_timing.tcl > $(VIEWS_OUT)/logs/port_signoff_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_OUT)/logs/port_signoff_$*.log; exit 1; }
+
+$(PORT_TIMING_DIR)/handoff/%.tsv: $(VIEWS_NETLIST) $(foreach mode,$(VIEWS_MODES),$(HANDOFF_SDC_DIR)/marapi_ec_$(mode).sdc) \
+                                  $(PORT_TIMING_INPUTS)
+	@mkdir -p $(@D) $(PORT_TIMING_DIR)/logs
+	stem=$*; MARAPI_PORT_KIND=handoff MARAPI_PORT_MODE=$${stem%_*} MARAPI_PORT_CORNER=$${stem##*_} \
+	MARAPI_PORT_SDC=$(abspath $(HANDOFF_SDC_DIR))/marapi_ec_$${stem%_*}.sdc \
+	MARAPI_VIEWS_NETLIST=$(abspath $(VIEWS_NETLIST)) MARAPI_VIEWS_PARASITICS=$(abspath $(VIEWS_PARASITICS)) \
+	MARAPI_PORT_SLACKS=$@ MARAPI_PORT_WORK=$(PORT_TIMING_DIR)/work/handoff_$* FLOW_HOME=$(FLOW_HOME) \
+	    sta -no_splash -exit -threads 1 scripts/views/port_timing.tcl > $(PORT_TIMING_DIR)/logs/port_handoff_$*.log 2>&1 \
+	    || { tail -20 $(PORT_TIMING_DIR)/logs/port_handoff_$*.log; exit 1; }

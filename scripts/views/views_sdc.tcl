@@ -2,9 +2,9 @@
 # views_sdc.tcl : hand-off SDC of one mode
 # ============================================================================
 
-lassign $argv source target
-if {$source eq "" || $target eq ""} {
-    puts stderr "usage: tclsh views_sdc.tcl constraints/marapi_ec_MODE.sdc OUTPUT.sdc"
+set references [lassign $argv source target]
+if {$source eq "" || $target eq "" || ![llength $references]} {
+    puts stderr "usage: tclsh views_sdc.tcl constraints/marapi_ec_MODE.sdc OUTPUT.sdc REFERENCES..."
     exit 1
 }
 set name [file tail $target]
@@ -34,11 +34,71 @@ edit "\\A# =+\\n# \[^\\n\]*\\n# =+\\n" \
 edit {^set_driving_cell .*$} \
     "# Inputs are driven by the top's own cells. No driving cell is set, because\n# write_timing_model would add its delay on the clock pins to every arc."
 
+# ---------------------------------------------------------------- reference registers
+# Sign-off refers each budget to the register nearest the mean clock arrival,
+# a different one at each corner. The SDC can name one register a clock, so
+# it takes the one whose early and late arrivals stay nearest those of
+# sign-off's own register at every corner given.
+set signoff {}
+set times {}
+foreach references_file $references {
+    set file [open $references_file]
+    set lines [split [string trimright [read $file] "\n"] "\n"]
+    close $file
+    foreach line $lines {
+        set fields [split $line \t]
+        switch -- [lindex $fields 0] {
+            signoff { dict set signoff $references_file [lindex $fields 1] [lindex $fields 2] }
+            arrival { dict set times [lindex $fields 1] [lindex $fields 2] $references_file [lrange $fields 3 4] }
+            default {
+                puts stderr "views_sdc: unreadable line in $references_file: $line"
+                exit 1
+            }
+        }
+    }
+}
+set pins {}
+foreach clock {clk_core clk_cfg} {
+    if {![dict exists $times $clock]} {
+        puts stderr "views_sdc: no clock arrivals of $clock"
+        exit 1
+    }
+    set ranked {}
+    dict for {pin corners} [dict get $times $clock] {
+        set off 0.0
+        foreach references_file $references {
+            if {![dict exists $signoff $references_file $clock] || ![dict exists $corners $references_file]} {
+                set off Inf
+                break
+            }
+            set reference [dict get $signoff $references_file $clock]
+            foreach time [dict get $corners $references_file] wanted [dict get $times $clock $reference $references_file] {
+                set off [expr {max($off, abs($time - $wanted))}]
+            }
+        }
+        lappend ranked [list $pin $off]
+    }
+    lassign [lindex [lsort -real -index 1 [lsort -index 0 $ranked]] 0] pin off
+    if {$off == Inf} {
+        puts stderr "views_sdc: no register of $clock has an arrival at every corner"
+        exit 1
+    }
+    dict set pins $clock $pin
+    dict set offs $clock $off
+    puts "views_sdc: $clock refers to $pin, at most [format %.2f $off] ps from sign-off's register"
+}
+
 # ---------------------------------------------------------------- port budgets
-edit {^source /opt/signoff/sdc\.tcl\n} \
-    "# The budgets count from the mean clock arrival at the block's registers,\n# one insertion delay after the clock pin (integration notes, section 7).\n# A macro has no registers to refer to, so they are given against the clock.\n"
-edit {^set core_outside +\[at_mean_arrival clk_core\]$} {set core_outside {-clock clk_core}}
-edit {^set cfg_outside +\[at_mean_arrival clk_cfg\]$}   {set cfg_outside  {-clock clk_cfg}}
+edit {^source /opt/signoff/sdc\.tcl\n} [format {# The budgets count from the clock arrival at one register of each domain,
+# as in sign-off (integration notes, section 7.2). At SS and FF, its early
+# and late arrivals lie within %.2f ps (clk_core) and %.2f ps (clk_cfg) of
+# those of the register that sign-off takes. A flat top puts the block's
+# instance name in front of the pin.
+} [dict get $offs clk_core] [dict get $offs clk_cfg]]
+edit {^set core_outside +\[at_mean_arrival clk_core\]$} \
+    "set core_outside \[list -clock clk_core -reference_pin \[get_pins {[dict get $pins clk_core]}\]\]"
+edit {^set cfg_outside +\[at_mean_arrival clk_cfg\]$} \
+    "set cfg_outside  \[list -clock clk_cfg  -reference_pin \[get_pins {[dict get $pins clk_cfg]}\]\]"
 
 if {[regexp -line {^.*(at_mean_arrival|mean_clock_arrival|/opt/signoff).*$} $text line]} {
     puts stderr "views_sdc: $source still refers to the sign-off command: $line"
