@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 puts "freeze check: [llength $edit_cells] cells of the edit"
 
 proc worst {delay args} {
-    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args]
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
     if {![llength $paths]} { return "" }
     return [lindex $paths 0]
 }
@@ -45,10 +45,9 @@ proc describe {path} {
 }
 
 set failed 0
-foreach corner [sta::corners] {
-    set name [$corner name]
+foreach name [sta::scenes] {
     foreach {delay kind} {max setup min hold} {
-        set path [worst $delay -corner $name]
+        set path [worst $delay -scenes $name]
         puts "freeze check: $name $kind worst [describe $path]"
         set pins {}
         foreach cell $edit_cells {
@@ -58,7 +57,7 @@ foreach corner [sta::corners] {
                 }
             }
         }
-        set edit [worst $delay -corner $name -through $pins]
+        set edit [worst $delay -scenes $name -through $pins]
         puts "freeze check: $name $kind through the edit [describe $edit]"
         if {[get_property $edit slack] < 0} { incr failed }
     }

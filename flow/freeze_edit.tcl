@@ -207,7 +207,8 @@ set launch_freeze [out [cell u_reg_port/freeze_launch AND2x2$low \
     A $channel_idle \
     B [out [cell u_reg_port/freeze_launch_any OR3x1$low A $write_control B $write_load C $reload_load]]]]
 set msg_next [pin_net $msg_freeze D]
-connect $msg_freeze D [out [cell u_reg_port/freeze_msg_next OR2x2$low A $msg_next B $launch_freeze]]
+set msg_next_new [out [cell u_reg_port/freeze_msg_next OR2x2$low A $msg_next B $launch_freeze]]
+connect $msg_freeze D [out [cell u_reg_port/freeze_msg_hold BUFx2$low A $msg_next_new]]
 
 # Read data. A local read is a new request that is no write, out of reset.
 # CONTROL reads FREEZE in bit 1, and ID's version field moves from 0x01 to
@@ -225,9 +226,17 @@ set rdata9 [register u_reg_port/cfg_rdata\[9\]]
 set rdata1_next [pin_net $rdata1 D]
 set rdata8_next [pin_net $rdata8 D]
 set rdata9_next [pin_net $rdata9 D]
-connect $rdata1 D [out [cell u_reg_port/freeze_rdata1_next OR2x2$low A $rdata1_next B $read_freeze]]
-connect $rdata8 D [out [cell u_reg_port/freeze_rdata8_next AND2x2$low A $rdata8_next B $read_id_n]]
-connect $rdata9 D [out [cell u_reg_port/freeze_rdata9_next OR2x2$low A $rdata9_next B $read_id]]
+set rdata1_new [out [cell u_reg_port/freeze_rdata1_next OR2x2$low A $rdata1_next B $read_freeze]]
+set rdata8_new [out [cell u_reg_port/freeze_rdata8_next AND2x2$low A $rdata8_next B $read_id_n]]
+set rdata9_new [out [cell u_reg_port/freeze_rdata9_next OR2x2$low A $rdata9_next B $read_id]]
+
+# The new decode is shorter than the read multiplexer it joins: on the
+# placed edit, with its nets not yet routed, the hold slack at FF from
+# cfg_addr[0] to cfg_rdata[8] was +0.2 ps. A buffer ahead of each D pin
+# that the edit drives from the ports holds those paths off.
+connect $rdata1 D [out [cell u_reg_port/freeze_rdata1_hold BUFx2$low A $rdata1_new]]
+connect $rdata8 D [out [cell u_reg_port/freeze_rdata8_hold BUFx2$low A $rdata8_new]]
+connect $rdata9 D [out [cell u_reg_port/freeze_rdata9_hold BUFx2$low A $rdata9_new]]
 
 # ---------------------------------------------------------------- register port, clk_core
 # ctrl_freeze is loaded with ctrl_enable, from payload bit 17.

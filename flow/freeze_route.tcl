@@ -1,5 +1,5 @@
 # ============================================================================
-# freeze_route.tcl : detailed routing of the freeze edit's nets
+# freeze_route.tcl : detailed routing of the freeze edit
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -10,50 +10,28 @@ if {![grt::have_routes]} {
 }
 set block [ord::get_db_block]
 
+# Every signal wire is removed and the whole block is routed again from the
+# guides, which is the last resort of the plan. Routing only the edit's 76
+# nets was tried first on this database (run r17, section 3). The router
+# stopped with DRT-1231 on pins of flip-flops that the edit does not touch
+# (u_tap_scheduler/gen_entry[0].data[33] SI, then u_hist_reader
+# gen_entry[0].data[152] SE and u_tap_updater/shift_line[0] D), each time
+# after the wires of the stopped pins' nets were removed, and its
+# violations grew from 1,590 to 3,735 over three attempts.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr rerouted }
+}
+puts "freeze route: $rerouted more signal wires removed, every net routed from its guide"
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/7_2_freeze_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# Only the edit's nets lack wires. The router can stop on a pin of an
-# untouched net that it finds no access point for (DRT-1231), as it did on
-# run r12: the wires of every net on that pin's instance are removed too,
-# and the route is run again. Rerouting the whole block from its guides is
-# the last resort.
-set attempt 0
-while {[catch {detailed_route {*}$route_args} message]} {
-    incr attempt
-    puts "freeze route: attempt $attempt stopped: $message"
-    if {$attempt > 3 || ![regexp {DRT-1231} $message]} {
-        error "freeze: detailed routing failed: $message"
-    }
-    # The router names the pin in its log only, not in the error.
-    set file [open $::env(LOG_DIR)/7_2_freeze_route.log]
-    set log [read $file]
-    close $file
-    set cleared 0
-    foreach {match name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log] {
-        set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-        if {$inst eq "NULL"} continue
-        puts "freeze route: clearing the nets of [$inst getName]"
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr cleared }
-        }
-    }
-    if {!$cleared} {
-        puts "freeze route: no net found in the message, every signal wire is removed"
-        foreach net [$block getNets] {
-            if {[$net getSigType] in {POWER GROUND}} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr cleared }
-        }
-    }
-    puts "freeze route: $cleared wires removed before attempt [expr {$attempt + 1}]"
-}
+log_cmd detailed_route {*}$route_args
 if {![design_is_routed]} {
     error "freeze: nets left unrouted"
 }
@@ -66,4 +44,4 @@ check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/7_2_freeze_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/7_2_freeze_route.sdc
-puts "freeze route: routed database written after [expr {$attempt + 1}] attempts"
+puts "freeze route: routed database written"
