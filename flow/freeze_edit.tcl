@@ -323,7 +323,30 @@ foreach inst [$block getInsts] {
         dict set placed [$inst getName] [$inst getLocation]
     }
 }
-set waiting_cells $added
+# The new flip-flops and their next-state gates start at the next-state
+# gate of the register they copy, which shares their load and reset nets.
+# On the first trial, placed by the mean alone, ctrl_freeze landed by the
+# tap scheduler; the load net of ctrl_enable then reached it over a long
+# wire, and the routed edit missed setup at SS by 101 ps into its D pin.
+set anchors [list \
+    $enable_next [list [$freeze_flop getName] u_reg_port/freeze_next u_reg_port/freeze_held \
+                       u_reg_port/freeze_keep u_reg_port/freeze_control_q] \
+    $ctrl_next   [list [$ctrl_flop getName] u_reg_port/freeze_ctrl_next u_reg_port/freeze_ctrl_held]]
+set anchored {}
+foreach {model group} $anchors {
+    foreach name $group {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "freeze: no cell $name to anchor" }
+        $inst setLocation {*}[$model getLocation]
+        $inst setPlacementStatus PLACED
+        dict set placed [$inst getName] [$model getLocation]
+        lappend anchored $inst
+    }
+}
+set waiting_cells {}
+foreach inst $added {
+    if {$inst ni $anchored} { lappend waiting_cells $inst }
+}
 for {set pass 0} {$pass < 8 && [llength $waiting_cells]} {incr pass} {
     set later {}
     set found {}
@@ -468,6 +491,98 @@ proc join_chain {inst chains} {
 # within one of each other. Chain 8 is the clk_cfg chain.
 join_chain $ctrl_flop {0 4}
 join_chain $freeze_flop {8}
+
+# ---------------------------------------------------------------- repair
+# The edit loads nets of the start design. On the first trial those loads
+# took 39 pins of the register port over the 320 ps slew limit after
+# routing (up to 651 ps, on the hold term of control_enable and the QN of
+# reload). repair_design works on the nets that the edit changed: every
+# other net is dont_touch, so only the changed nets get buffers, and a
+# start cell can only take a twin of its own footprint (a threshold
+# voltage swap). The margins are the flow's own.
+proc changed_nets {} {
+    set changed {}
+    foreach net [$::block getNets] {
+        if {![freeze_signal $net]} continue
+        set name [$net getName]
+        if {![dict exists $::nets_before $name] || [dict get $::nets_before $name] ne [freeze_net_key $net]} {
+            lappend changed $net
+        }
+    }
+    return $changed
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+set repair_nets [changed_nets]
+foreach net [$block getNets] { $net setDoNotTouch 1 }
+foreach net $repair_nets { $net setDoNotTouch 0 }
+repair_design -slew_margin $::env(MARAPI_SLEW_MARGIN) -cap_margin $::env(MARAPI_CAP_MARGIN) -match_cell_footprint
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+
+# Each new flip-flop joins its chain behind a flip-flop on another clock
+# leaf, so the scan link can be short of hold at FF: on placement estimates
+# the link into ctrl_freeze read -16.7 ps. Buffers go ahead of its SI pin
+# until the link reads the hold step's target.
+proc hold_slack {pin} {
+    set path [lindex [find_timing_paths -path_delay min -to $pin -scenes fast -group_path_count 1 -endpoint_path_count 1] 0]
+    return [get_property $path slack]
+}
+foreach flop [list $ctrl_flop $freeze_flop] {
+    set pin [get_pins [$flop getName]/SI]
+    for {set step 0} {$step < 4} {incr step} {
+        estimate_parasitics -placement
+        set slack [hold_slack $pin]
+        if {$slack >= $::env(MARAPI_ECO_HOLD_TARGET)} break
+        set name "[file dirname [$flop getName]]/freeze_scan_hold_[string map {\$ _} [file tail [$flop getName]]]_$step"
+        set buffer [cell $name BUFx2$low A [pin_net $flop SI]]
+        connect $flop SI [out $buffer]
+        $buffer setLocation {*}[$flop getLocation]
+        $buffer setPlacementStatus PLACED
+        puts [format "freeze repair: hold %.1f ps at %s SI, buffer %s added" $slack [$flop getName] $name]
+    }
+}
+
+# Repair buffers take the edit's prefix, so that the reports name them.
+set repaired 0
+foreach inst [$block getInsts] {
+    if {[dict exists $insts_before [$inst getName]] || $inst in $added} continue
+    $inst rename "freeze_repair_$repaired"
+    lappend added $inst
+    incr repaired
+}
+puts "freeze repair: [llength $repair_nets] changed nets, $repaired buffers added"
+report_check_types -max_slew -max_capacitance -violators
+
+# Timing through the edit on placement estimates, for the record; the
+# routed edit is timed on its extraction by freeze_check.tcl.
+estimate_parasitics -placement
+set pins {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
+            lappend pins [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+        }
+    }
+}
+foreach scene [sta::scenes] {
+    foreach {delay kind} {max setup min hold} {
+        set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -through $pins \
+            -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+        puts [format "freeze repair: %s %s through the edit %.1f ps at %s" $scene $kind \
+            [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $insts_before [$inst getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
 global_connect
 check_placement -verbose
