@@ -62,6 +62,21 @@ proc net {name} {
     error "freeze: no net $name"
 }
 
+# A port's net after the buffer that the flow put on it: new logic never
+# hangs on a port itself.
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} { error "freeze: no port $name" }
+    set buffers {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend buffers [$iterm getInst]
+        }
+    }
+    if {[llength $buffers] != 1} { error "freeze: port $name drives [llength $buffers] buffers" }
+    return [[[lindex $buffers 0] getFirstOutput] getNet]
+}
+
 proc pin_net {inst pin} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -172,21 +187,21 @@ connect $freeze_flop D [out [cell u_reg_port/freeze_next OA211x2$low \
 # 0x003).
 set address_high [out [cell u_reg_port/freeze_address_high OR2x2$low \
     A [out [cell u_reg_port/freeze_address_upper OR4x1$low \
-        A [net cfg_addr[9]] B [net cfg_addr[8]] C [net cfg_addr[7]] D [net cfg_addr[6]]]] \
+        A [port_net cfg_addr[9]] B [port_net cfg_addr[8]] C [port_net cfg_addr[7]] D [port_net cfg_addr[6]]]] \
     B [out [cell u_reg_port/freeze_address_lower OR4x1$low \
-        A [net cfg_addr[5]] B [net cfg_addr[4]] C [net cfg_addr[3]] D [net cfg_addr[2]]]]]]
-set address_0_n [out [cell u_reg_port/freeze_address_0_n INVx1$low A [net cfg_addr[0]]]]
-set address_1_n [out [cell u_reg_port/freeze_address_1_n INVx1$low A [net cfg_addr[1]]]]
+        A [port_net cfg_addr[5]] B [port_net cfg_addr[4]] C [port_net cfg_addr[3]] D [port_net cfg_addr[2]]]]]]
+set address_0_n [out [cell u_reg_port/freeze_address_0_n INVx1$low A [port_net cfg_addr[0]]]]
+set address_1_n [out [cell u_reg_port/freeze_address_1_n INVx1$low A [port_net cfg_addr[1]]]]
 set is_id      [out [cell u_reg_port/freeze_is_id NOR3x1$low \
-    A $address_high B [net cfg_addr[1]] C [net cfg_addr[0]]]]
+    A $address_high B [port_net cfg_addr[1]] C [port_net cfg_addr[0]]]]
 set is_control [out [cell u_reg_port/freeze_is_control NOR3x1$low \
-    A $address_high B [net cfg_addr[1]] C $address_0_n]]
+    A $address_high B [port_net cfg_addr[1]] C $address_0_n]]
 set is_load    [out [cell u_reg_port/freeze_is_step_nbins NOR2x1$low A $address_high B $address_1_n]]
 
 # A new host request: cfg_req, no acknowledge this cycle, nothing waiting
 # and no reload due.
 set host_new [out [cell u_reg_port/freeze_host_new AND4x1$low \
-    A [net cfg_req] B [pin_net $cfg_ack QN] C [pin_net $waiting_host QN] D [pin_net $reload QN]]]
+    A [port_net cfg_req] B [pin_net $cfg_ack QN] C [pin_net $waiting_host QN] D [pin_net $reload QN]]]
 
 # The channel is idle: the core is up, nothing waits and the toggles agree.
 set toggles_equal [out [cell u_reg_port/freeze_toggles_equal XOR2x2$low \
@@ -197,9 +212,9 @@ set channel_idle [out [cell u_reg_port/freeze_channel_idle AND3x1$low \
 # Payload bit 17 of a launched load: cfg_wdata[1] on a CONTROL write, the
 # stored freeze on a STEP or NBINS write and on the reload. The other
 # message kinds keep the bit as it was.
-set host_write [out [cell u_reg_port/freeze_host_write AND2x2$low A $host_new B [net cfg_we]]]
+set host_write [out [cell u_reg_port/freeze_host_write AND2x2$low A $host_new B [port_net cfg_we]]]
 set write_control [out [cell u_reg_port/freeze_write_control AND3x1$low \
-    A $host_write B $is_control C [net cfg_wdata[1]]]]
+    A $host_write B $is_control C [port_net cfg_wdata[1]]]]
 set write_load [out [cell u_reg_port/freeze_write_load AND3x1$low \
     A $host_write B $is_load C $freeze_q]]
 set reload_load [out [cell u_reg_port/freeze_reload NOR2x1$low A [pin_net $reload QN] B $freeze_qn]]
@@ -213,7 +228,7 @@ connect $msg_freeze D [out [cell u_reg_port/freeze_msg_hold BUFx2$low A $msg_nex
 # Read data. A local read is a new request that is no write, out of reset.
 # CONTROL reads FREEZE in bit 1, and ID's version field moves from 0x01 to
 # 0x02 (bit 8 clear, bit 9 set).
-set we_n [out [cell u_reg_port/freeze_we_n INVx1$low A [net cfg_we]]]
+set we_n [out [cell u_reg_port/freeze_we_n INVx1$low A [port_net cfg_we]]]
 set local_read [out [cell u_reg_port/freeze_local_read AND3x1$low A $host_new B $we_n C $cfg_reset]]
 set read_id [out [cell u_reg_port/freeze_read_id AND2x2$low A $local_read B $is_id]]
 set read_id_n [out [cell u_reg_port/freeze_read_id_n NAND2x1$low A $local_read B $is_id]]

@@ -179,7 +179,8 @@ while not node.at_end():
     node.next()
 view.max_hier()
 
-frame = pya.Box(die.left - 32000, die.bottom - 20000, die.right + 32000, die.top + 19000).to_dtype(picture.dbu)
+frame = pya.Box(die.left - 32000, die.bottom - 20000 - 7000 * (len(legend) - 2), die.right + 32000,
+                die.top + 19000).to_dtype(picture.dbu)
 height = int(round(width * frame.height() / frame.width()))
 pixels = view.get_pixels_with_options(width, height, 0, 1, 0, frame)
 

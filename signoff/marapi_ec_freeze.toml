@@ -20,8 +20,7 @@ gds   = "build/flow/results/asap7/marapi_ec/freeze/6_final.gds"
 [frozen]
 start  = "build/flow/results/asap7/marapi_ec/eco/6_final.odb"
 keep   = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = """The start is release 1.1's final database. The ECO adds logic, so the netlist, logic and clock tree differ by design: two new flip-flops join the clock tree and their chains, and the cells of the edit join the netlist. Fillers, decaps among them, are removed before the new cells are legalised and placed again after routing, so they are excepted from placement. Base layers change where the new cells stand."""
+reason = """The start is release 1.1's final database. The ECO adds logic, so the netlist, logic and clock tree differ by design: two new flip-flops join the clock tree and their chains, and the cells of the edit join the netlist. Base layers change where the new cells stand and where the router moves wires. Fillers, decaps among them, are removed before the new cells are legalised and placed again after routing; the placement check finds no filler change to except (run r17)."""
 
 [[macro]]
 name = "fakeram7_256x256"
