@@ -68,6 +68,9 @@ if {$failed} {
     error "freeze: $failed corners and checks short through the edit"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-puts "freeze check: routed database written"
+# The routed database goes on as the router wrote it. Written from this
+# session it would lose the wires' patches, which extract_parasitics
+# drops: on run r17 that left 18,591 V1 enclosure errors in the GDS.
+file copy -force $::env(RESULTS_DIR)/7_2_freeze_route.odb $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/7_2_freeze_route.sdc $::env(RESULTS_DIR)/5_route.sdc
+puts "freeze check: routed database copied for finishing"
