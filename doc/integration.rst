@@ -413,3 +413,57 @@ south 11    ``cfg_wdata[31:0]`` M5    70.512    98.472
 south 12    ``cfg_ack``         M5    99.312    99.336
 south 13    ``cfg_rdata[31:0]`` M5    100.224   128.136
 ===== ===== =================== ===== ========= =======
+
+9 Release 1.2
+=============
+
+Release 1.2 adds the adaptation freeze, CONTROL bit 1 (interface
+specification, section 2.2.1), as an ECO on the routed database of release
+1.1. With FREEZE at 0 the block is the block of release 1.1, cycle for
+cycle, and its ID register reads version 0x02. The RTL, testbench, model
+and vectors of the change are patches under ``eco/freeze/``, which
+``make freeze-source`` applies to a copy in ``build/freeze/src``. Release
+1.1's own files are unchanged, and its flow rebuilds its database as
+before.
+
+9.1 What changes at the boundary
+--------------------------------
+
+The pins, their order, the outline and the grid are those of release 1.1,
+and the LEF is the same file. The host sees CONTROL bit 1 and the new ID
+version. A top that reads FREEZE must allow for the reset rules of the
+interface specification, section 4: a core reset clears it.
+
+9.2 Scan chains
+---------------
+
+The ECO adds two flip-flops, each to a chain whose length keeps the
+clk_core chains within one flip-flop of each other. Every scan flip-flop
+inverts, so each of the two chains changes its output polarity. The two
+chains of release 1.2 (run r17) that change are given in the following
+table, which the scan shift check of that run measured. The other chains
+are as in section 5.
+
+===== ======== ========== =========== ==================================================
+Chain Clock    Flip-flops Output      New flip-flop and its place
+===== ======== ========== =========== ==================================================
+0     clk_core 1,026      true        u_reg_port/ctrl_freeze, between
+                                      u_tap_updater/start_line[3] and train_line[3]
+8     clk_cfg  114        true        u_reg_port/control_freeze, between
+                                      u_reg_port/nbins[9] and msg_data[10]
+===== ======== ========== =========== ==================================================
+
+9.3 Views
+---------
+
+``make freeze-views`` builds the views of release 1.2 from the ECO's final
+database into ``build/freeze/views``, as section 7 describes, and
+``make freeze-views-update`` copies the abstract and the three timing
+models into ``eco/freeze/views/``, which release 1.2's sign-off compares
+with a fresh build. The abstract is the same file as release 1.1's. The
+timing models differ in their figures, because every net was routed again
+(run r17). The hand-off SDC of each mode names the reference registers
+found on release 1.2's own layout (``u_tap_scheduler/gen_wbq[1].data[204]``
+for clk_core and ``u_reg_port/msg_data[36]`` for clk_cfg in run r17), and
+``make handoff-timing`` found every port group within 1 ps of sign-off's
+timing there too.

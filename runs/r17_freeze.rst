@@ -105,7 +105,116 @@ untouched wires across the die, and pins of untouched flip-flops lost
 their access points. The third attempt was stopped in its first
 optimisation iteration.
 
+A second trial, on the repaired edit of section 4, wrote guides for the
+92 changed nets only, so that the router had no guide to reroute any other
+net by. Its initial iteration still counted 1,624 violations, with the
+same 400 M1 and 611 M2 spacing violations, which therefore belong to the
+start database as the router reads it and not to the edit. It was stopped
+there.
+
 The route stage (flow/freeze_route.tcl) therefore takes the plan's last
 resort: every signal wire is removed and the whole block is routed again
 from the guides of the incremental global route, as the base flow's ECO
-stage does.
+stage does. On the first edit this converged like run r16's ECO route
+(21,906 violations after the initial iteration against r16's 21,934, and
+none after the seventh).
+
+4 Repair before routing
+=======================
+
+The first edit, routed that way and timed on its extraction
+(flow/freeze_check.tcl), missed at SS by 101.3 ps from
+u_reg_port/core_kind[1] to the D pin of ctrl_freeze, and 39 pins of the
+register port were over the 320 ps slew limit (up to 651 ps at the B pin
+of freeze_next):
+
+.. code-block:: text
+
+   freeze check: slow setup through the edit -101.3 ps at u_reg_port/ctrl_freeze$_SDFFE_PN0P_/D from u_reg_port/core_kind[1]$_DFFE_PP_/QN
+   u_reg_port/freeze_next/B              320.00  650.69 -330.69 (VIOLATED)
+   u_reg_port/reload$_SDFFE_PN1P_/QN     320.00  469.67 -149.67 (VIOLATED)
+
+Placed at the mean of its neighbours, ctrl_freeze had landed beside the
+tap scheduler, and its next-state gates far from ctrl_enable, whose load
+and reset nets they share. The loads that the edit added to nets of the
+start design (the load term of control_enable, the QN of reload) came on
+long wires. The edit now starts each new flip-flop and its next-state
+gates at the next-state gate of the register it copies, and runs
+repair_design on the changed nets alone, every other net being
+dont_touch and a start cell only able to take a twin of its own
+footprint. On placement estimates the repair found 4 slew misses and
+fixed them with 9 buffers and one same-footprint swap. With the new
+flip-flops beside their models, each joins its chain behind a flip-flop
+on another clock leaf: the scan link into ctrl_freeze read -16.7 ps of
+hold at FF, and two buffers ahead of its SI took it to +8.7 ps. The
+repaired edit has 53 cells, and its worst setup at SS through the edit
+reads +317.4 ps on placement estimates.
+
+5 Run r17a: the first sign-off of the ECO
+=========================================
+
+Run r17a is ``make freeze`` at commit 5fa8c22 in a build folder that held
+release 1.1's databases, reused by their checksums. It rebuilt the patched
+copy, its synthesis, the edit and its equivalence proof, routed the whole
+block (52 minutes), timed it and finished it. Its views were built by
+``make views handoff-timing`` with the freeze variant's files, the abstract
+and models were copied into ``eco/freeze/views/``, and the sign-off command
+ran once with ``--record`` (``signoff run signoff/marapi_ec_freeze.toml
+--record``), which wrote release 1.2's figures into runs/signoff.csv.
+
+The flow's own timing of the routed ECO on its extraction read:
+
+.. code-block:: text
+
+   freeze check: slow setup worst 13.1 ps at u_tap_updater/tap[1].component[0].shifted[19]$_DFF_P_/D from u_tap_updater/u1_rows[171]$_DFF_P_/QN
+   freeze check: slow setup through the edit 333.9 ps at u_reg_port/ctrl_freeze$_SDFFE_PN0P_/D from u_reg_port/core_kind[1]$_DFFE_PP_/QN
+   freeze check: fast hold worst 6.5 ps at u_hist_reader/fetch_bin[7]$_SDFFE_PP0P_/SI from u_tap_updater/w_line[124]$_DFF_P_/QN
+   freeze check: fast hold through the edit 20.5 ps at u_reg_port/ctrl_freeze$_SDFFE_PN0P_/SI from u_tap_updater/start_line[3]$_SDFF_PN0_/QN
+
+The sign-off run ended SIGNOFF FAIL, with 25 checks passing: function
+(bench, gate simulation of both netlists, coverage, mutants, the nine
+faults), equivalence with the patched synthesis, the RTL comparison,
+structure, crossings, slack in both modes at SS and FF, clocks, power,
+grid and drop, placement, macros, rebuilt views and lock. It failed the
+following.
+
+================ ============================================================ =============================
+Check            What it found                                                Cause and fix
+================ ============================================================ =============================
+electrical       13 ports meet logic with no buffer between (cfg_addr[0] to   the edit took the port nets
+                 [9], cfg_req, cfg_we, cfg_wdata[1])                          themselves; it now takes each
+                                                                              port after its buffer (afaa89a)
+routing, drc     18,591 V1 enclosure errors by M2 (V1.M2.EN.2), 1,787 M3 and  the check stage wrote the
+                 336 M2 corner spacing errors, 7 V1 spacing errors; the       routed database after
+                 routing check's corner spacing on M2 to M6                   extract_parasitics, which
+                                                                              drops the wires' patches; it
+                                                                              now copies the router's
+                                                                              database on (867d633)
+lvs, drc         11 database shapes on M2 missing from the GDS                 the same database, with its
+                                                                              patches dropped
+frozen           the exception FILLER_* matched no change                      removed from the table
+goals            cells_added 53 (at most 48), nets_rerouted 48,666 (at most   see section 6
+                 150)
+================ ============================================================ =============================
+
+Sign-off's slack check read +13.14 ps of setup and +6.62 ps of hold, the
+power 77.24 mW at TT on the workload, 8,553.5 um2 of cells and 765,600 um
+of wire. The release 1.1 figures of run r16 were +6.27 ps, +5.29 ps,
+77.24 mW, 8,547.98 um2 and 764,307 um.
+
+6 Against the estimate
+======================
+
+The estimate of section 1 held for moved cells and missed for added cells
+and rerouted nets, whose goals stand in signoff/pending.
+
+========================== =========== ============ ================================================
+Figure                     Estimate    Run r17a     Reason
+========================== =========== ============ ================================================
+Cells added                38 to 48    53           4 hold buffers on the D pins that the edit drives
+                                                    from the ports, 9 slew buffers and 2 scan hold
+                                                    buffers (section 4)
+Start cells resized        0 to 20     0            the repair resized one of the edit's own cells
+Start cells moved          0           0
+Nets rerouted              76 to 150   48,666       the whole block was routed again (section 3)
+========================== =========== ============ ================================================
