@@ -470,7 +470,8 @@ The gate simulation check of run r16 (commit 233ed40, release 1.1) ran all
 twelve bench runs of the present testbench on the synthesised netlist and on
 the final netlist, each from three random starts and from all ones. All 96
 simulations passed. Release 1.2 runs its own patched testbench on its own
-synthesised and final netlists in the same way.
+synthesised and final netlists in the same way, and in its run r17a all 96
+simulations passed as well.
 
 10.1 Derived rules
 ------------------

@@ -50,6 +50,8 @@ r16a    96a3307     GDS, ECO stage on   +6.3       0           +5.3      0      
                     sign-off
 r16     233ed40     GDS with ECO stage, +6.3       0           +5.3      0          0       8,548
                     full sign-off
+r17a    5fa8c22     freeze ECO on r16,  +13.1      0           +6.6      0          20,721  8,554
+                    GDS, full sign-off
 ======= =========== =================== ========== =========== ========= ========== ======= ===============
 
 Run r02 was placed from the working tree of commit 6a060bf, with the tap
@@ -95,3 +97,10 @@ on the edited tree, run on r15's base database in a scratch folder with
 the commands of the Makefile's rules, then finished, given ``make views``
 and the recording run of the sign-off command. r16 is make signoff from a
 clean checkout of 233ed40 into an empty build folder, run once.
+
+Runs r17a and r17b are release 1.2's freeze ECO on release 1.1's final
+database (runs/r17_freeze.rst). r17a is ``make freeze`` at 5fa8c22 in a
+build folder that held release 1.1's databases, reused by their
+checksums, then the views and one recording run of the sign-off command;
+its DRC count is the markers of the four DRC rules that it failed, whose
+cause (the wires' patches lost in the check stage) is fixed since.
