@@ -440,7 +440,7 @@ interface specification, section 4: a core reset clears it.
 The ECO adds two flip-flops, each to a chain whose length keeps the
 clk_core chains within one flip-flop of each other. Every scan flip-flop
 inverts, so each of the two chains changes its output polarity. The two
-chains of release 1.2 (run r17) that change are given in the following
+chains of release 1.2 (run r17b) that change are given in the following
 table, which the scan shift check of that run measured. The other chains
 are as in section 5.
 
@@ -462,8 +462,9 @@ database into ``build/freeze/views``, as section 7 describes, and
 models into ``eco/freeze/views/``, which release 1.2's sign-off compares
 with a fresh build. The abstract is the same file as release 1.1's. The
 timing models differ in their figures, because every net was routed again
-(run r17). The hand-off SDC of each mode names the reference registers
-found on release 1.2's own layout (``u_tap_scheduler/gen_wbq[1].data[204]``
-for clk_core and ``u_reg_port/msg_data[36]`` for clk_cfg in run r17), and
+(run r17b). The hand-off SDC of each mode names the reference registers
+found on release 1.2's own layout
+(``u_tap_updater/tap[2].component[1].shifted[15]`` for clk_core and
+``u_reg_port/msg_data[36]`` for clk_cfg in run r17b), and
 ``make handoff-timing`` found every port group within 1 ps of sign-off's
 timing there too.

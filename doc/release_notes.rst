@@ -5,6 +5,17 @@ Marapi-EC release notes
 1 Status
 ========
 
+Release 1.2 of ``marapi_ec`` adds the adaptation freeze, CONTROL bit 1
+(interface specification, sections 2.2.1 and 3), made as an ECO on the
+final database of release 1.1 (run record r17). It is the final database
+of run r17b, the ECO flow of commit 867d633 on release 1.1's final
+database, and its views and recorded figures are those of the commit
+tagged ``release-1.2``. Release 1.2 is not signed off: its sign-off ended
+SIGNOFF OPEN with 30 checks passing and two of the ECO's own goals open,
+53 cells added against 48 and 34,748 nets rerouted against 150 (section
+5.4). Every project check passed on the ECO database. Setup at SS is
++9.6 ps and hold at FF +6.6 ps, in both modes.
+
 Release 1.1 of ``marapi_ec`` is the final database of run r16, a single
 ``make signoff`` from a clean checkout of commit 233ed40 into an empty
 build folder (runs/r16_signoff.rst). That run ended SIGNOFF PASS, with
@@ -65,3 +76,61 @@ The following limitations are known.
 * That the ECO stage no longer crashes rests on the cause found in a
   public copy of OpenSTA's source and on the runs since the change (r16a
   and r16); the crash had come once in five runs before it.
+
+5 Release 1.2
+=============
+
+5.1 Change
+----------
+
+CONTROL gains bit 1, FREEZE (read and write, reset 0). A symbol whose
+sampled FREEZE is 1 is cancelled with the taps that it finds and writes
+back no tap. FREEZE is sampled with the enable, the step and NBINS at the
+start of symbol, travels in every load of the control values, and is
+cleared by a core reset. The ID register's version field reads 0x02. With
+FREEZE at 0 the block is release 1.1, cycle for cycle.
+
+5.2 How it was made
+-------------------
+
+The RTL, model, testbench and vector changes are patches in
+``eco/freeze/``, applied to a copy under the build folder and synthesised
+in the ``freeze`` flow variant. The ECO (``flow/freeze_edit.tcl``) makes
+the change as a netlist edit of 53 cells by query on release 1.1's final
+database, proved equivalent to the patched synthesis before routing, with
+no start cell moved. The two new flip-flops join scan chains 0 and 8, so
+chain 0 holds 1,026 and chain 8 holds 114 flip-flops, and both outputs are
+now true (integration notes, section 9). The whole block was routed again,
+the plan's last resort, because the router could not route the edit's
+nets alone on the start database (run record r17, section 3).
+
+5.3 Views
+---------
+
+The LEF is release 1.1's file. The timing models of release 1.2 are under
+``eco/freeze/views/``. The hand-off SDC of both releases now gives the port
+budgets against a named register, so that a top timing the block from its
+netlist, SPEF and SDC sees the port timing that sign-off saw (integration
+notes, section 7.2). The timing models do not depend on it and are
+unchanged for release 1.1.
+
+5.4 Known limitations
+---------------------
+
+The following limitations are known.
+
+* The ECO's goals for cells added (53 against 48) and nets rerouted
+  (34,748 against 150) are open in signoff/pending, so the release run
+  cannot pass. The router could not route the edit's nets alone on release
+  1.1's database: it stopped on DRT-1231 at pins of untouched flip-flops
+  and read about 1,000 M1 and M2 violations in the start database itself,
+  whose cause is not found. The whole block was therefore routed again.
+* ``make signoff`` has not been run from one clean checkout for both
+  releases together. Run r17b used release 1.1's databases from r16,
+  reused by their checksums.
+* The mutants drawn for the patched design put none in the freeze logic.
+  The nine faults of the release 1.2 configuration are the deliberate
+  breaks of that logic, and each is caught.
+* The bench cannot see inside the block, so that the pipeline stood still
+  around a FREEZE write made while ``out_tready`` was held low rests on
+  the run's outputs, not on an observation of the stall.

@@ -190,9 +190,9 @@ routing, drc     18,591 V1 enclosure errors by M2 (V1.M2.EN.2), 1,787 M3 and  th
                                                                               drops the wires' patches; it
                                                                               now copies the router's
                                                                               database on (867d633)
-lvs, drc         11 database shapes on M2 missing from the GDS                 the same database, with its
+lvs, drc         11 database shapes on M2 missing from the GDS                the same database, with its
                                                                               patches dropped
-frozen           the exception FILLER_* matched no change                      removed from the table
+frozen           the exception FILLER_* matched no change                     removed from the table
 goals            cells_added 53 (at most 48), nets_rerouted 48,666 (at most   see section 6
                  150)
 ================ ============================================================ =============================
@@ -218,3 +218,77 @@ Start cells resized        0 to 20     0            the repair resized one of th
 Start cells moved          0           0
 Nets rerouted              76 to 150   48,666       the whole block was routed again (section 3)
 ========================== =========== ============ ================================================
+
+7 Run r17b: the ECO with both fixes
+===================================
+
+Run r17b is ``make freeze`` at commit 867d633 in the same build folder:
+the edit with every port taken after its buffer, the whole block routed
+again (57 minutes, no violation after the seventh iteration), the check
+stage copying the router's database on, finishing and GDS. Its views were
+built and copied into ``eco/freeze/views/`` as in r17a, the project's
+checks ran on the ECO database and its own extraction, and the sign-off
+command ran once with ``--record``. It ended as follows.
+
+.. code-block:: text
+
+   SIGNOFF OPEN marapi_ec_freeze (not signed off): 30 passed; open: goals; not applicable: antenna, levels, record
+
+Every check that failed in r17a passed: electrical (no pin over the slew
+or capacitance limits, every port buffered), routing (no open, short or
+rule violation), DRC (258 rules, no shape of the database missing from the
+GDS) and LVS. The goals for cells added and nets rerouted stay open, with
+34,748 nets rerouted. ``make handoff-timing`` found every port group of
+release 1.2's hand-off SDC within 1 ps of sign-off's timing.
+
+The figures of r17b against release 1.1 (r16) are given in the following
+table. The flow's own timing is flow/freeze_check.tcl's, on its extraction.
+
+=============================== ================= =================
+Figure                          Release 1.1 (r16) Release 1.2 (r17b)
+=============================== ================= =================
+Setup at SS, sign-off (ps)      +6.27             +9.58
+Hold at FF, sign-off (ps)       +5.29             +6.61
+Hold at SS, sign-off (ps)       +22.6             +21.7
+Setup through the edit, SS (ps) -                 +335.1
+Hold through the edit, FF (ps)  -                 +25.1
+Cells added / moved / resized   -                 53 / 0 / 0
+Nets rerouted                   -                 34,748
+Cell area (um2)                 8,547.98          8,553.5
+Wire length (um)                764,307           765,600
+Power at TT, workload (mW)      77.24             77.24
+IR drop, VDD and VSS (%)        0.80 and 0.75     0.80 and 0.74
+clk_core insertion at SS (ps)   340.6             339.9
+clk_core skew at SS (ps)        54.2              54.3
+Clock pin slew at TT (ps)       51.9              53.8
+SLVT share                      4.6% of 58,535    4.6% of 58,588
+Scan chains 0 and 8             1,025 and 113     1,026 and 114
+=============================== ================= =================
+
+Setup improved on the U2 adder's path (u_tap_updater/u1_rows[171] to
+tap[1].component[0].shifted[19]) from the new routing alone, as it lost
+1.1 ps in r16 from the routing alone.
+
+Wall times: the patched synthesis 1.5 minutes, the edit 1.5 minutes, its
+equivalence proof 30 s, the whole-block route 57 minutes (with a CI run
+beside it), the check stage 3 minutes, finishing and GDS 5 minutes, the
+extraction 2 minutes, views and hand-off timing 8 minutes, the recording
+sign-off run 15 minutes and the project checks 6 minutes.
+
+8 What failed or went unchecked
+===============================
+
+* The plan's incremental route of the changed nets did not converge on
+  this database (section 3). The cause of the M1 and M2 violations that
+  the router reads in release 1.1's final database was not found.
+* The release run was not made, because it cannot pass while the two
+  goals are open.
+* ``make signoff`` was not run from one clean checkout for both releases.
+  r17a and r17b ran in a build folder holding r16's databases, reused by
+  their checksums. A clean checkout at commit a9e93a8 reproduced r16's
+  databases byte for byte through global routing and was then stopped, so
+  that two detailed routes would not run at once.
+* r17b is not a separate ``make signoff-freeze`` run: its views, project
+  checks and recording run were started by hand with the commands of that
+  rule, and the rule itself has run only up to its ECO stages
+  (``make freeze``).

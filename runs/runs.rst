@@ -52,6 +52,8 @@ r16     233ed40     GDS with ECO stage, +6.3       0           +5.3      0      
                     full sign-off
 r17a    5fa8c22     freeze ECO on r16,  +13.1      0           +6.6      0          20,721  8,554
                     GDS, full sign-off
+r17b    867d633     freeze ECO on r16,  +9.6       0           +6.6      0          0       8,554
+                    GDS, full sign-off
 ======= =========== =================== ========== =========== ========= ========== ======= ===============
 
 Run r02 was placed from the working tree of commit 6a060bf, with the tap
@@ -103,4 +105,7 @@ database (runs/r17_freeze.rst). r17a is ``make freeze`` at 5fa8c22 in a
 build folder that held release 1.1's databases, reused by their
 checksums, then the views and one recording run of the sign-off command;
 its DRC count is the markers of the four DRC rules that it failed, whose
-cause (the wires' patches lost in the check stage) is fixed since.
+cause (the wires' patches lost in the check stage) is fixed since. r17b is
+``make freeze`` at 867d633 in the same folder, then the views, the
+project's checks and one recording run; it ended SIGNOFF OPEN with two
+goals of the ECO open.

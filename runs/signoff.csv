@@ -18,16 +18,16 @@ marapi_ec,wire_length_um,764307
 marapi_ec_freeze,bench_bins_per_kcycle,1000
 marapi_ec_freeze,bench_latency_cycles,6
 marapi_ec_freeze,bench_stall_accept_bins,2
-marapi_ec_freeze,cell_area_um2,8553.46
+marapi_ec_freeze,cell_area_um2,8553.49
 marapi_ec_freeze,core_area_um2,45781.3
 marapi_ec_freeze,die_area_um2,47664.6
 marapi_ec_freeze,excepted_endpoints,336
 marapi_ec_freeze,exceptions,14
-marapi_ec_freeze,hold_slack_ns,0.006623
+marapi_ec_freeze,hold_slack_ns,0.006608
 marapi_ec_freeze,max_delays_ns,0.976562
 marapi_ec_freeze,period_ns,0.976562
-marapi_ec_freeze,power_mw,77.2405
-marapi_ec_freeze,setup_slack_ns,0.01314
+marapi_ec_freeze,power_mw,77.2383
+marapi_ec_freeze,setup_slack_ns,0.009579
 marapi_ec_freeze,synth_cells,52988
 marapi_ec_freeze,timed_endpoints,36834
-marapi_ec_freeze,wire_length_um,765600
+marapi_ec_freeze,wire_length_um,765596
