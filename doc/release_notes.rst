@@ -9,7 +9,7 @@ Release 1.2 of ``marapi_ec`` adds the adaptation freeze, CONTROL bit 1
 (interface specification, sections 2.2.1 and 3), made as an ECO on the
 final database of release 1.1 (run record r17). It is the final database
 of run r17b, the ECO flow of commit 867d633 on release 1.1's final
-database, and its views and recorded figures are those of the commit
+database, and its views and recorded figures are those of commit 796bfc3,
 tagged ``release-1.2``. Release 1.2 is not signed off: its sign-off ended
 SIGNOFF OPEN with 30 checks passing and two of the ECO's own goals open,
 53 cells added against 48 and 34,748 nets rerouted against 150 (section
