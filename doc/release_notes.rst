@@ -68,7 +68,7 @@ The following limitations are known.
   because the kit has no scan flip-flop with an asynchronous reset.
 * The receiver must drive ``out_tready`` without waiting for ``out_tvalid``
   (integration notes, section 3).
-* The pending list is empty. The three mutants that survive are listed
+* Release 1.1 has no pending item. The three mutants that survive are listed
   with their reasons in the specification, section 10.
 * Setup at SS is +6.3 ps, short of the project's own aim of +10 ps (not a
   limit of the specification), on the U2 adder of tap 1, whose cells are
