@@ -25,6 +25,8 @@ MARAPI_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 endif
 export MARAPI_RTL
 
+include flow/source.mk
+
 # The platform sets DONT_USE_CELLS itself, so only the command line wins.
 # DFFHQx4 is barred so that flip-flops map to DFFHQN, which has a scan twin.
 # Synthesis maps to LVT and RVT only. SLVT comes from timing repair, on the
@@ -67,7 +69,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route final eco outline check-floorplan early image clean FORCE
-.PHONY: test ci signoff signoff-base views
+.PHONY: test ci signoff views
 all: eco
 
 FORCE:
@@ -143,28 +145,19 @@ SIGNOFF = signoff run signoff/marapi_ec.toml -j $(NUM_CORES)
 
 # The test command of the README: the sign-off command's function checks,
 # the model's own tests and the four-state reset check.
-test:
+test: $(SOURCE_MARK)
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(FLOW_DIR)/../signoff-test
 	python3 -m unittest discover -s model -p 'test_*.py'
 	bash tests/reset_xcheck/run.sh
 
 # Continuous integration: the tests, then the flow through placement with its
-# own checks, the floorplan and scan check, the early sign-off run, and the
-# release 1.2 copy's lock, design and bench checks.
-ci: test check-floorplan early freeze-ci
+# own checks, the floorplan and scan check and the early sign-off run.
+ci: test check-floorplan early
 
-# The whole sign-off of a clean checkout, every stage rebuilt as needed:
-# release 1.1 (signoff-base), then the freeze ECO on its final database
-# (signoff-freeze, flow/freeze.mk). The views are built from a first
-# extraction run, so that the sign-off run can compare the committed LEF
-# and timing models with them.
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-freeze || status=1; \
-	exit $$status
-
-signoff-base: $(FINAL)/6_final.gds
+# The whole sign-off of a clean checkout, every stage rebuilt as needed.
+# The views are built from a first extraction run, so that the sign-off run
+# can compare the committed LEF and timing models with them.
+signoff: $(FINAL)/6_final.gds
 	status=0; \
 	$(SIGNOFF) --only parasitics --out $(FLOW_DIR)/../signoff-extraction || status=1; \
 	$(MAKE) --no-print-directory -j 4 views handoff-timing VIEWS_PARASITICS=$(FLOW_DIR)/../signoff-extraction/parasitics \
@@ -196,4 +189,3 @@ clean:
 include flow/checks.mk
 include flow/views.mk
 include flow/image.mk
-include flow/freeze.mk

@@ -1,19 +1,19 @@
 {
   "top": "marapi_ec",
   "files": [
-    "rtl/marapi_sync.sv",
-    "rtl/marapi_reset_sync.sv",
-    "rtl/marapi_clock_gate.sv",
-    "rtl/marapi_sram.sv",
-    "rtl/marapi_stall_ctrl.sv",
-    "rtl/marapi_reg_port.sv",
-    "rtl/marapi_bin_sequencer.sv",
-    "rtl/marapi_hist_writer.sv",
-    "rtl/marapi_hist_reader.sv",
-    "rtl/marapi_tap_scheduler.sv",
-    "rtl/marapi_echo_filter.sv",
-    "rtl/marapi_tap_updater.sv",
-    "rtl/marapi_ec.sv"
+    "build/src/rtl/marapi_sync.sv",
+    "build/src/rtl/marapi_reset_sync.sv",
+    "build/src/rtl/marapi_clock_gate.sv",
+    "build/src/rtl/marapi_sram.sv",
+    "build/src/rtl/marapi_stall_ctrl.sv",
+    "build/src/rtl/marapi_reg_port.sv",
+    "build/src/rtl/marapi_bin_sequencer.sv",
+    "build/src/rtl/marapi_hist_writer.sv",
+    "build/src/rtl/marapi_hist_reader.sv",
+    "build/src/rtl/marapi_tap_scheduler.sv",
+    "build/src/rtl/marapi_echo_filter.sv",
+    "build/src/rtl/marapi_tap_updater.sv",
+    "build/src/rtl/marapi_ec.sv"
   ],
   "inc": [],
   "clocks": [
@@ -22,7 +22,7 @@
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
-  "bench": {"top": "marapi_ec_tb", "files": ["tb/marapi_ec_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 10,
+  "bench": {"top": "marapi_ec_tb", "files": ["build/src/tb/marapi_ec_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 10,
             "plusargs": ["+test=workload",
                          "+test=stall_pulse +seed=1",
                          "+test=stall_long +seed=2",

@@ -14,7 +14,7 @@ import marapi_model as model
 from marapi_model import CONTROL, STEP, NBINS, TAP_CLEAR, TAP_INDEX, TAP_DATA, STATUS, SYMBOLS, ID
 from marapi_model import TAP_TIMEOUT, CORE_RESET
 from scenario import Scenario, GATE_RX, GATE_TX, KIND_READ, KIND_WRITE
-from scenario import FIGURE_WORKLOAD, FIGURE_STALL
+from scenario import FIGURE_WORKLOAD, FIGURE_STALL, FLAG_HOLD_READY
 
 COMMAND = "python3 model/generate.py"
 
@@ -318,6 +318,26 @@ def host_access():
     for number, release in enumerate(RELEASES):
         s.released_access(1200 + number, number % s.taps, 1500 + number, -1500 - number, release)
     s.read_taps(range(1200, 1200 + len(RELEASES)))
+
+    # Host tap writes and reads over frozen train symbols
+    s.pace(220, 230, READY_PULSES)
+    s.write(CONTROL, 3)
+    s.tap_write(50, 1, 1234, -4321)
+    s.tap_write(77, 2, -8192, 8191)
+    written = s.read_taps([50, 77])
+    s.tx_symbol(signals.transmit(nbins))
+    s.rx_symbol(signals.receive(nbins), train=1, inflight=[("write", 64, 0, -2500, 2600), ("read", 50, 1)])
+    s.tx_symbol(signals.transmit(nbins))
+    s.rx_symbol(signals.receive(nbins), train=1)
+    kept = s.read_taps([50, 77])
+    s.claim("same", written, kept)
+    landed = s.tap_read(64, 0)
+    s.read(CONTROL)
+    s.write(CONTROL, 1)
+    s.tx_symbol(signals.transmit(nbins))
+    s.rx_symbol(signals.receive(nbins), train=1)
+    s.claim("changed", kept + [landed], s.read_taps([50, 77]) + [s.tap_read(64, 0)])
+    check_status(s)
     return s
 
 
@@ -433,7 +453,68 @@ def control_changes():
     s.read_taps([0, 11, 12, 23])
     s.read(SYMBOLS)
     check_status(s)
+
+    freeze(s, signals)
     return s
+
+
+def freeze(s, signals):
+    """FREEZE over train symbols, written between and in the middle of symbols, against STEP, NBINS and a clear."""
+    nbins = 96
+    middle = 40
+    probe = [0, 39, 40, 41, 95]
+    s.write(NBINS, nbins)
+    s.write(STEP, 10)
+
+    def symbol(train=1, during=()):
+        s.tx_symbol(signals.transmit(nbins))
+        s.rx_symbol(signals.receive(nbins), train=train, during=during)
+
+    # Frozen train symbols keep the taps and still cancel
+    symbol()
+    symbol()
+    trained = s.read_taps(probe)
+    s.write(CONTROL, 3)
+    s.read(CONTROL)
+    symbol()
+    symbol(train=0)
+    symbol()
+    frozen = s.read_taps(probe)
+    s.claim("same", trained, frozen)
+
+    # STEP and NBINS writes carry the stored FREEZE
+    s.write(STEP, 9)
+    s.read(CONTROL)
+    s.write(NBINS, nbins)
+    s.read(CONTROL)
+    symbol()
+    kept = s.read_taps(probe)
+    s.claim("same", frozen, kept)
+
+    # Written in the middle of a symbol, FREEZE waits for the next start of symbol. The second
+    # write is made with out_tready held low, so the symbol stands still around it.
+    symbol(during=[(middle, 1, 0)])
+    unfrozen = s.read_taps(probe)
+    s.claim("same", kept, unfrozen)
+    symbol(during=[(middle, 3, FLAG_HOLD_READY)])
+    trained = s.read_taps(probe)
+    s.claim("changed", unfrozen[3:], trained[3:])
+    symbol()
+    frozen = s.read_taps(probe)
+    s.claim("same", trained, frozen)
+
+    # A clear still zeroes the taps, and frozen symbols leave them at zero
+    s.write(TAP_CLEAR, 1)
+    symbol()
+    symbol()
+    cleared = s.read_taps(probe)
+    s.claim("zero", cleared)
+    s.write(CONTROL, 1)
+    symbol()
+    trained = s.read_taps(probe)
+    s.claim("changed", cleared, trained)
+    s.read(CONTROL)
+    check_status(s)
 
 
 # ---------------------------------------------------------------- resets in traffic
@@ -512,6 +593,35 @@ def reset_traffic():
         setup(s, 10, nbins)
         traffic(1)
     s.read_taps([0, 47])
+
+    # Core reset while FREEZE is set: FREEZE goes with the taps, and training resumes without a write
+    probe = [10, 30]
+    traffic(2)
+    s.write(CONTROL, 3)
+    s.read(CONTROL)
+    traffic(1)
+    s.reset(True, False, gates={GATE_RX: len(s.rx) - 20}, core_ps=40000, core_delay=1100)
+    signals.sent.clear()
+    s.read(CONTROL)
+    s.read(STATUS)
+    s.write(STATUS, CORE_RESET)
+    cleared = s.read_taps(probe)
+    s.claim("zero", cleared)
+    traffic(3)
+    resumed = s.read_taps(probe)
+    s.claim("changed", cleared, resumed)
+
+    # Configuration reset while FREEZE is set
+    s.write(CONTROL, 3)
+    traffic(1)
+    s.reset(False, True, gates={GATE_RX: len(s.rx) - 25}, config_ps=45000, config_delay=2700)
+    s.read(CONTROL)
+    frozen = s.read_taps(probe)
+    s.claim("same", resumed, frozen)
+    setup(s, 10, nbins)
+    traffic(1)
+    s.claim("changed", frozen, s.read_taps(probe))
+    check_status(s)
     return s
 
 

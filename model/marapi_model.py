@@ -25,8 +25,10 @@ CORE_RESET = 1 << 5
 CORE_STATUS = RX_UNFRAMED | RX_OVERLENGTH | TX_UNFRAMED | TX_OVERLENGTH | TAP_TIMEOUT
 
 RESET_ENABLE = 0
+RESET_FREEZE = 0
 RESET_STEP = 12
 RESET_NBINS = 1920
+VERSION = 0x02
 
 
 # ---------------------------------------------------------------- arithmetic
@@ -86,6 +88,7 @@ class EchoCanceller:
     # ------------------------------------------------------------ resets
     def reset_registers(self):
         self.enable = RESET_ENABLE
+        self.freeze = RESET_FREEZE
         self.step = RESET_STEP
         self.nbins = RESET_NBINS
         self.tap_index = 0
@@ -104,10 +107,14 @@ class EchoCanceller:
         self.pending_clear = False
         self.status = (self.status & ~CORE_STATUS) | CORE_RESET
 
+        # FREEZE is a register, but it goes with the taps that it held
+        self.freeze = 0
+
     # ------------------------------------------------------------ register port
     def write(self, address, data):
         if address == CONTROL:
             self.enable = data & 1
+            self.freeze = (data >> 1) & 1
         elif address == STEP:
             self.step = min(23, max(8, data & 0x1F))
         elif address == NBINS:
@@ -125,9 +132,9 @@ class EchoCanceller:
 
     def read(self, address):
         if address == ID:
-            return 0x45430100 | self.taps
+            return 0x45430000 | (VERSION << 8) | self.taps
         if address == CONTROL:
-            return self.enable
+            return self.enable | (self.freeze << 1)
         if address == STEP:
             return self.step
         if address == NBINS:
@@ -175,7 +182,8 @@ class EchoCanceller:
         if user & 1:
             self.rx_framed = True
             self.rx_bin = 0
-            self.rx_snapshot = (self.enable, self.step, self.nbins, (user >> 1) & 1)
+            train = (user >> 1) & 1 and not self.freeze
+            self.rx_snapshot = (self.enable, self.step, self.nbins, train)
             self.rx_symbol = None
             if self.tx_next > 0:
                 self.rx_symbol = self.rx_next

@@ -56,6 +56,7 @@ class Scenario:
         self.groups = 0
         self.hold_next = False
         self.labels = {}
+        self.claims = []
         self.cycles = 2000
         self.new_phase()
 
@@ -155,9 +156,14 @@ class Scenario:
         return self.read(TAP_DATA)
 
     def read_taps(self, bins):
-        for bin_index in bins:
-            for tap in range(self.taps):
-                self.tap_read(bin_index, tap)
+        return [self.tap_read(bin_index, tap) for bin_index in bins for tap in range(self.taps)]
+
+    def claim(self, relation, first, second=None):
+        """A relation that the model must give between reads, or the run would not test what it says.
+
+        relation is "same" (equal lists), "changed" (every read differs from its partner) or "zero".
+        """
+        self.claims.append((relation, list(first), list(second or first)))
 
     def wait(self, cycles, gates=None, flags=0):
         self.cycles += cycles
@@ -358,12 +364,13 @@ class Scenario:
         return first
 
     def rx_symbol(self, bins, train=False, other_train=0, gates=None, start=True, label=None, inflight=(),
-                  hold=True, meets=()):
+                  hold=True, meets=(), during=()):
         """One receive symbol; inflight lists host accesses, ("write", k, t, I, Q) or ("read", k, t), made during it.
 
         Without hold the next symbol follows at once, so an access must land within this symbol or
         before the next one reaches its word. meets lists (group, entry) pairs of accesses that act
-        either before the start bin or right after it.
+        either before the start bin or right after it. during lists CONTROL writes (position, data, flags),
+        each made once that many bins have been transferred, and acknowledged before the next bin.
         """
         first = len(self.rx)
         accesses = []
@@ -385,6 +392,14 @@ class Scenario:
         for group, entry in meets:
             self.program.append(("if", group, 0, entry))
 
+        # The start bin has entered S1 once three bins are in, because S0 holds two
+        controls = {}
+        for position, data, flags in during:
+            assert 3 <= position < len(bins) and start and not self.hold_next
+            index = self.action(KIND_WRITE, CONTROL, data, gates={GATE_RX: first + position}, flags=flags)
+            controls[position] = ("write", index, CONTROL, data)
+            self.cycles += 120
+
         numbered = self.first_tx_start is not None
         for position, word in enumerate(bins):
             sos = start and position == 0
@@ -396,6 +411,9 @@ class Scenario:
                 record["gates"].update(gates or {})
                 if sos and numbered and self.numbered_rx == 0:
                     self.merge(record["gates"], GATE_TX, self.first_tx_start + 1)
+            if position in controls:
+                record["gates"][GATE_ACT] = controls[position][1] + 1
+                self.program.append(controls[position])
             self.rx.append(record)
             self.program.append(("rx", len(self.rx) - 1, word, user))
 
@@ -478,6 +496,12 @@ class Scenario:
                     continue
                 record["data"] = base_reads[index]
                 record["group"], record["alt"] = alternatives.get(("act", index), (0, base_reads[index]))
+        for relation, first, second in self.claims:
+            pairs = [(base_reads[one], base_reads[other]) for one, other in zip(first, second)]
+            holds = {"same": all(one == other for one, other in pairs),
+                     "changed": all(one != other for one, other in pairs),
+                     "zero": all(one == 0 for one, _ in pairs)}[relation]
+            assert holds, f"{self.name}: reads {first} not {relation} against {second}: {pairs}"
 
     def gate_fields(self, gates):
         resolved = []

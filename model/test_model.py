@@ -1,5 +1,5 @@
 # ============================================================================
-# test_model.py: arithmetic and framing cases of the reference model
+# test_model.py: arithmetic, framing and freeze cases of the reference model
 # ============================================================================
 
 import pathlib
@@ -110,6 +110,93 @@ class Framing(unittest.TestCase):
         block.write(STEP, 3)
         block.write(NBINS, 4000)
         self.assertEqual((block.read(STEP), block.read(NBINS)), (8, 1920))
+
+
+class Freeze(unittest.TestCase):
+
+    def block(self, control=3):
+        block = model.EchoCanceller(3)
+        block.write(NBINS, 24)
+        block.write(STEP, 10)
+        block.write(CONTROL, control)
+        return block
+
+    @staticmethod
+    def symbol(block, train=1, echo=900):
+        for k in range(24):
+            block.transmit(tx(100 + k, -50), k == 0)
+        return [block.receive(rx(echo + k, -echo), 1 | (train << 1) if k == 0 else 0) for k in range(24)]
+
+    @staticmethod
+    def taps(block, bins=(0, 11, 23)):
+        values = []
+        for bin_index in bins:
+            for tap in range(3):
+                block.write(TAP_INDEX, bin_index | (tap << 16))
+                values.append(block.read(TAP_DATA))
+        return values
+
+    def test_frozen_train_symbol_cancels_and_keeps_taps(self):
+        frozen, free = self.block(3), self.block(1)
+        for block in (frozen, free):
+            block.write(TAP_INDEX, 5)
+            block.write(TAP_DATA, model.pack(-700, 300, 14, 16))
+        before = self.taps(frozen, (5,))
+        self.assertEqual(self.symbol(frozen), self.symbol(free))
+        self.assertEqual(self.taps(frozen, (5,)), before)
+        self.assertNotEqual(self.taps(free, (5,)), before)
+
+    def test_control_reads_freeze(self):
+        block = self.block(3)
+        self.assertEqual(block.read(CONTROL), 3)
+        block.write(CONTROL, 0xFFFFFFFE)
+        self.assertEqual(block.read(CONTROL), 2)
+
+    def test_step_and_nbins_writes_keep_freeze(self):
+        block = self.block(3)
+        block.write(STEP, 9)
+        block.write(NBINS, 24)
+        self.assertEqual(block.read(CONTROL), 3)
+        self.symbol(block)
+        self.assertEqual(self.taps(block), [0] * 9)
+
+    def test_write_in_symbol_waits_for_next_start(self):
+        block = self.block(1)
+        for k in range(24):
+            block.transmit(tx(100, 0), k == 0)
+        block.receive(rx(900, 0), 3)
+        block.write(CONTROL, 3)
+        for k in range(1, 24):
+            block.receive(rx(900, 0), 0)
+        self.assertNotIn(0, self.taps(block)[::3])
+
+    def test_core_reset_clears_freeze(self):
+        block = self.block(3)
+        block.reset_core()
+        self.assertEqual(block.read(CONTROL), 1)
+        self.symbol(block)
+        self.assertNotEqual(self.taps(block)[::3], [0] * 3)
+
+    def test_configuration_reset_clears_freeze(self):
+        block = self.block(3)
+        block.reset_registers()
+        self.assertEqual(block.read(CONTROL), 0)
+
+    def test_clear_and_host_write_under_freeze(self):
+        block = self.block(3)
+        self.symbol(block)
+        block.write(TAP_INDEX, 11 | (1 << 16))
+        block.write(TAP_DATA, model.pack(1234, -4321, 14, 16))
+        block.write(TAP_CLEAR, 1)
+        self.symbol(block)
+        self.assertEqual(self.taps(block), [0] * 9)
+        block.write(TAP_INDEX, 11 | (1 << 16))
+        block.write(TAP_DATA, model.pack(1234, -4321, 14, 16))
+        self.symbol(block)
+        self.assertEqual(block.read(TAP_DATA), model.pack(1234, -4321, 16, 16))
+
+    def test_version(self):
+        self.assertEqual(model.EchoCanceller(3).read(model.ID), 0x45430203)
 
 
 if __name__ == "__main__":

@@ -78,6 +78,51 @@ name  = "start_bin_held"
 patch = "tb/faults/start_bin_held.patch"
 fails = "bench:run/test=workload"
 
+[[fault]]
+name  = "freeze_gate_dropped"
+patch = "tb/faults/freeze_gate_dropped.patch"
+fails = "bench:run/test=control,seed=6"
+
+[[fault]]
+name  = "freeze_per_bin"
+patch = "tb/faults/freeze_per_bin.patch"
+fails = "bench:run/test=control,seed=6"
+
+[[fault]]
+name  = "step_write_clears_freeze"
+patch = "tb/faults/step_write_clears_freeze.patch"
+fails = "bench:run/test=control,seed=6"
+
+[[fault]]
+name  = "nbins_write_clears_freeze"
+patch = "tb/faults/nbins_write_clears_freeze.patch"
+fails = "bench:run/test=control,seed=6"
+
+[[fault]]
+name  = "core_reset_keeps_freeze"
+patch = "tb/faults/core_reset_keeps_freeze.patch"
+fails = "bench:run/test=reset_traffic,seed=7"
+
+[[fault]]
+name  = "config_reset_keeps_freeze"
+patch = "tb/faults/config_reset_keeps_freeze.patch"
+fails = "bench:run/test=reset_traffic,seed=7"
+
+[[fault]]
+name  = "id_version_01"
+patch = "tb/faults/id_version_01.patch"
+fails = "bench:run/test=host,seed=4"
+
+[[fault]]
+name  = "freeze_blocks_host_write"
+patch = "tb/faults/freeze_blocks_host_write.patch"
+fails = "bench:run/test=host,seed=4"
+
+[[fault]]
+name  = "freeze_blocks_clear"
+patch = "tb/faults/freeze_blocks_clear.patch"
+fails = "bench:run/test=control,seed=6"
+
 # ---------------------------------------------------------------- views
 # make views writes them into build/views, and make views-update copies them
 # into views/ to be committed.

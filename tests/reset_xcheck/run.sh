@@ -23,9 +23,14 @@ mkdir -p "$build"
 # ---------------------------------------------------------------- RTL
 if [ -z "$netlist" ]; then
   netlist=$build/marapi_ec_elaborated.v
+  rtl=
+  for file in $(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); do
+    test -f "$root/$file" || { echo "XCHECK FAIL: no RTL file $file"; exit 1; }
+    rtl="$rtl $root/$file"
+  done
   cat > "$build/elaborate.ys" <<YOSYS
 read_verilog -lib $root/tests/models/fakeram7_256x256.v $root/tests/models/ICGx2_ASAP7_75t_L.v
-read_slang --ignore-assertions -I $root/rtl $(ls "$root"/rtl/*.sv | tr '\n' ' ') --top marapi_ec
+read_slang --ignore-assertions $rtl --top marapi_ec
 hierarchy -top marapi_ec
 proc
 bwmuxmap
