@@ -58,8 +58,8 @@ rst_cfg_n   clk_cfg      32 ns (8 clk_cfg cycles)
 =================================
 
 The following rules are the block's assumptions about its neighbours. A
-neighbour that breaks one of them gets wrong results or a deadlock, which the
-block cannot detect.
+neighbour that breaks one of them gets wrong results, a deadlock or a latency
+above 8 cycles, which the block cannot detect.
 
 * The receiver drives ``out_tready`` without waiting for ``out_tvalid``. The
   block freezes two cycles after ``out_tready`` falls and cannot fill its
@@ -67,6 +67,9 @@ block cannot detect.
 * The transmit reference of symbol j starts before receive symbol j, and less
   than one symbol period before it, so the block can number the two streams
   alike after a core reset.
+* The whole transmit symbol j is transferred before receive symbol j starts.
+  A later transmit bin can delay the receive bins of its 12-bin word beyond
+  the 8-cycle latency (interface specification, section 1.4).
 * A receive symbol starts with ``rx_tuser[0]`` and carries its train flag on
   that beat.
 

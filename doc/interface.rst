@@ -27,10 +27,13 @@ until ``out_tready`` is high again.
 Each transfer carries one transmit bin, I in ``tx_tdata[9:0]`` and Q in
 ``tx_tdata[19:10]``, two's complement. ``tx_tuser`` marks bin 0 of a symbol.
 Transmit symbol j must start before receive symbol j starts, and less than
-one symbol period before it. The block accepts transmit symbol j only after
-receive symbol j - 1 has started, so it lowers ``tx_tready`` on the start
-beat of a symbol that is more than one symbol ahead. ``tx_tready`` also
-follows the stall exactly as ``rx_tready`` does.
+one symbol period before it. For the latency of section 1.4, the whole of
+transmit symbol j must be transferred before receive symbol j starts. The
+block writes transmit symbol j into its history only after receive symbol
+j - 1 has started. When the start beat of symbol j comes earlier, the block
+takes that beat, and at most one more beat, and then holds ``tx_tready`` low
+until receive symbol j - 1 has started. ``tx_tready`` also follows the stall
+exactly as ``rx_tready`` does.
 
 1.3 Cancelled bins (out)
 ------------------------
@@ -48,11 +51,15 @@ register. Bins are never lost or duplicated under any pattern of
 -------------------------
 
 Without stalls, a receive transfer at edge 0 gives its output transfer at
-edge 6 or later, and at edge 8 at the latest when the transmit stream leads
-and the receive stream has no gap. A start-of-symbol bin waits in the input
-buffer while the transmit words it needs have not been written. A receive
-symbol that ends before NBINS bins makes the next start-of-symbol bin wait a
-few cycles while the word queues are refilled.
+edge 6 or later, and at edge 8 at the latest when the whole transmit symbol
+was transferred before its receive start of symbol. The transmit bins of the
+current symbol are read a 12-bin word at a time, so a receive bin waits in
+the input buffer until the transmit word that holds it has been written. A
+later transmit bin therefore delays the receive bins of its 12-bin word.
+When a symbol follows the previous one without a gap and NBINS mod 12 is 1
+or 2, ``rx_tready`` can be low for up to 6 cycles before its start beat.
+A receive symbol that ends before NBINS bins makes the next start-of-symbol
+bin wait a few cycles while the word queues are refilled.
 
 2 Register port
 ===============
@@ -85,18 +92,21 @@ Address Name         Access  Fields
 0x002   STEP         RW      [4:0] step s (reset 12); a field value below 8 stores 8, above 23 stores 23
 0x003   NBINS        RW      [10:0] bins per symbol (reset 1920); a field value below 24 stores 24, above
                              1920 stores 1920
-0x004   TAP_CLEAR    WO      Any write requests a tap clear at the next receive start of symbol; reads 0
+0x004   TAP_CLEAR    WO      Any write requests a tap clear at the next numbered receive start of
+                             symbol; reads 0
 0x005   TAP_INDEX    RW      [10:0] bin k, [17:16] tap t (reset 0)
 0x006   TAP_DATA     RW      Write: host write of tap (k, t), I from [13:0], Q from [29:16].
-                             Read: host read of tap (k, t), I sign-extended in [15:0], Q in [31:16]
+                             Read: host read of tap (k, t), I in [15:0] and Q in [31:16], each
+                             sign-extended
 0x007   STATUS       RO, W1C Sticky bits, cleared by writing 1: [0] RX_UNFRAMED, [1] RX_OVERLENGTH,
                              [2] TX_UNFRAMED, [3] TX_OVERLENGTH, [4] TAP_TIMEOUT, [5] CORE_RESET
 0x008   SYMBOLS      RO      Number of numbered receive symbols started since the core reset, modulo 2^32;
                              a write has no effect
 ======= ============ ======= ==========================================================================
 
-A tap access with k >= 1920 or t >= T is answered by the register port
-without reaching the core, and reads zero. A write to CONTROL, STEP or NBINS
+Bits outside the fields read 0 and are ignored on write. A tap access with
+k >= 1920 or t >= T is answered by the register port without reaching the
+core, and reads zero. A write to CONTROL, STEP or NBINS
 changes the stored value only when the core has taken it, so a write that
 meets a core reset has no effect. CONTROL, STEP, NBINS and TAP_INDEX are stored on clk_cfg and
 read back without a crossing. Writes to CONTROL, STEP, NBINS and TAP_CLEAR,
@@ -139,7 +149,7 @@ Bit           Set when
 ============= ===========================================================
 RX_UNFRAMED   A receive bin passed before any start of symbol, or in an
               unnumbered symbol
-RX_OVERLENGTH A receive bin at k >= NBINS passed
+RX_OVERLENGTH A receive bin at k >= NBINS of a numbered symbol passed
 TX_UNFRAMED   A transmit beat before the first start of symbol was dropped
 TX_OVERLENGTH A transmit bin past the symbol's length was dropped
 TAP_TIMEOUT   A host tap access was dropped after 4,096 clk_core cycles
@@ -167,7 +177,9 @@ Host tap read against training                The read returns the value before 
 Host tap access against filter reads of other No effect on either; the host waits for a free cycle
 words                                         of its macro
 Host tap access while out_tready is held low  Macros are frozen, so the access waits and is
-                                              dropped with TAP_TIMEOUT after 4,096 cycles
+                                              dropped with TAP_TIMEOUT after 4,096 cycles. Behind
+                                              an access that a configuration reset dropped, the
+                                              count starts when that one ends
 Host tap write against a tap clear            A write acknowledged before the clear takes effect is
                                               cleared with the rest. A write after it lands on a
                                               zeroed word and keeps its value
@@ -226,18 +238,23 @@ until the register port has loaded the control values into the core again.
 The register port is not reset, but from release 1.2 the core reset clears
 FREEZE on the event that sets CORE_RESET. An access waiting on the core when the core
 reset is seen completes without effect, reads zero and sets CORE_RESET. The
-next access waits until the control values are loaded.
-Bins in flight at the reset are lost.
+next access waits until the control values are loaded. An access that
+arrives while the register port waits to reload, and is met there by a
+further core reset, is held and done in full after the reload that follows
+the last core reset. Bins in flight at the reset are lost.
 
 4.3 Configuration reset alone
 -----------------------------
 
 A configuration reset returns the register file to its reset values, drops a
 request in progress without acknowledge, clears the clk_core end of the
-crossing and the core status bits (events during the reset are lost). The data path keeps running with the control values it has, and a
-tap read-modify-write already started in the core completes. After the reset
-the reset values are loaded into the core and take effect at the next receive
-start of symbol.
+crossing and the core status bits (events during the reset are lost). The
+data path keeps running with the control values it has. A tap access that
+the core has taken still completes or times out, without acknowledge. One
+that it has not taken is lost. A tap clear that the core has taken still
+takes effect at the next numbered receive start of symbol. After the reset
+the reset values are loaded into the core and take effect at the next
+receive start of symbol.
 
 4.4 Both resets
 ---------------

@@ -126,9 +126,10 @@ The following rules decide which bins are cancelled and trained.
   symbol. Its ``rx_tuser[1]`` decides whether the whole symbol trains.
   The train bit of the other beats is copied to ``out_tuser`` but is not
   used.
-* The step s, NBINS, the enable and a pending tap clear are sampled when the
-  start-of-symbol bin enters stage S1, and travel with each bin of the
-  symbol, so a register write never changes a symbol in flight.
+* The step s, NBINS and the enable are sampled when the start-of-symbol bin
+  enters stage S1, and travel with each bin of the symbol, so a register
+  write never changes a symbol in flight. A pending tap clear is sampled in
+  the same way at the next numbered receive start of symbol.
 * A receive symbol is numbered only if a transmit start of symbol has been
   transferred since the core reset, on the same edge or earlier. An
   unnumbered symbol passes with y = r and no update, and sets the status bit
@@ -136,7 +137,8 @@ The following rules decide which bins are cancelled and trained.
   first transmit symbol after reset is symbol 0. The transmit reference must
   therefore lead the receive symbol by less than one symbol period.
 * Bins before the first start of symbol, and bins at k >= NBINS, pass with
-  y = r and no update. They set RX_UNFRAMED and RX_OVERLENGTH.
+  y = r and no update. They set RX_UNFRAMED and, in a numbered symbol,
+  RX_OVERLENGTH.
 * While the enable is low, bins pass with y = r and no update.
 * From release 1.2, FREEZE (CONTROL bit 1) is sampled with the enable at the
   start of symbol. A symbol whose FREEZE is 1 is cancelled with the taps
@@ -258,9 +260,10 @@ macro that holds symbol n - T + 1 of the same word, at another address, in a
 cycle that the reader does not use.
 
 Each slot has a valid flag and a length. The writer sets the valid flag and
-takes NBINS as the length when it accepts a transmit start of symbol. If the
-next start of symbol comes before NBINS bins, the length becomes the number
-of bins received and the last partial word is written. Transmit bins past the
+takes the NBINS last loaded into the core as the length when it accepts a
+transmit start of symbol. If the next start of symbol comes before NBINS
+bins, the length becomes the number of bins received and the last partial
+word is written. Transmit bins past the
 length are dropped and set TX_OVERLENGTH. Transmit beats before the first
 start of symbol are dropped and set TX_UNFRAMED. In the reader, tap t of bin k
 reads zero when its slot is not valid or when k is not below the slot's
@@ -310,16 +313,19 @@ therefore does not depend on how far the transmit stream runs ahead.
 -------------------
 
 A host access names bin k and tap t. A host read returns the tap from a read
-of its word and never waits. A host write is a read-modify-write of the word.
-It waits while its word is in the pipeline of a train symbol or waiting for
-write-back. A word that is only queued is not waited for: the write also
-patches the queued copy. If a trained bin of the written tap enters S1
-between the read and the write, the write is done again after that bin's
-write-back. A host write therefore lands either before the filter's read of
-the word in a symbol or after that symbol's write-back of it, never between.
-Which of the two happens is free. An access that has not written its word within 4,096
-clk_core cycles of its arrival is dropped without writing, and is answered
-with the status bit TAP_TIMEOUT.
+of its word and does not wait for the pipeline. A host write is a
+read-modify-write of the word. It waits while its word is in the pipeline of a
+train symbol or waiting for write-back. A word that is only queued is not
+waited for: the write also patches the queued copy. If a trained bin of the
+written tap enters S1 between the read and the write, the write is done again
+after that bin's write-back. A host write therefore lands either before the
+filter's read of the word in a symbol or after that symbol's write-back of it,
+never between. Which of the two happens is free. An access that has not
+written its word within 4,096 clk_core cycles of its arrival is dropped
+without writing, and is answered with the status bit TAP_TIMEOUT. A dropped
+read returns 0. An access that arrives while the scheduler still holds one
+that a configuration reset dropped waits for that one to end, and its 4,096
+cycles count from then.
 
 6 Flow control, stall and skid
 ==============================
@@ -354,17 +360,18 @@ The register file lives on clk_cfg. A transfer is a request held with stable
 address and data until a one-cycle acknowledge, which carries read data.
 Control values (enable, step, NBINS and, from release 1.2, FREEZE) and tap clears reach clk_core through a
 toggle handshake whose toggle passes three synchroniser stages, and take
-effect at the next receive start of symbol. Host tap accesses and status
-reads cross the same handshake and are acknowledged after completion.
+effect at the next receive start of symbol, a tap clear at the next numbered
+one. Host tap accesses and status reads cross the same handshake and are
+acknowledged after completion.
 
-Each reset is asserted asynchronously in its own domain and released through
-a two-stage reset synchroniser. Each reset is also synchronised into the
-other domain, where it clears that domain's end of every crossing
-synchronously, one stage ahead of the toggle. A reset of one domain alone can
-therefore neither replay an old request nor fake an acknowledge, and a
-read-modify-write that the core has started completes. After either reset the
-register port loads every control value into the core again before it
-accepts the next transfer. Until the first load after a core reset,
+Each reset is asserted asynchronously in its own domain and released through a
+two-stage reset synchroniser. Each reset is also synchronised into the other
+domain, where it clears that domain's end of every crossing synchronously, one
+stage ahead of the toggle. A reset of one domain alone can therefore neither
+replay an old request nor fake an acknowledge. A tap access that the core has
+taken when a configuration reset begins still completes or times out. After
+either reset the register port loads every control value into the core again
+before it accepts the next transfer. Until the first load after a core reset,
 ``rx_tready`` and ``tx_tready`` stay low.
 
 8 Floorplan
