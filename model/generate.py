@@ -79,9 +79,31 @@ def check_status(scenario, mask=0x3F):
     scenario.write(STATUS, 0x3F)
 
 
+# ---------------------------------------------------------------- latency
+def symbol_chain(scenario, signals, nbins, plan):
+    """Receive symbols that each start once their transmit symbol is complete, then a full one.
+
+    plan holds (length, train, prompt) for each receive symbol. With prompt, its last bin waits
+    for all but one beat of the next transmit symbol, so the next start beat can follow that bin
+    at once. The block takes the next transmit symbol only after this one has started.
+    """
+    current = scenario.tx_symbol(signals.transmit(nbins))
+    for length, train, prompt in plan:
+        words = signals.receive(length)
+        if prompt and length > 1:
+            scenario.rx_symbol(words[:-1], train=train, gates={GATE_TX: current + nbins})
+            following = scenario.tx_symbol(signals.transmit(nbins))
+            scenario.rx_symbol(words[-1:], start=False, gates={GATE_TX: following + nbins - 1})
+        else:
+            scenario.rx_symbol(words, train=train, gates={GATE_TX: current + nbins})
+            following = scenario.tx_symbol(signals.transmit(nbins))
+        current = following
+    scenario.rx_symbol(signals.receive(nbins), train=1, gates={GATE_TX: current + nbins})
+
+
 # ---------------------------------------------------------------- workload
 def workload():
-    """Sustained traffic with training, transmit leading by 200 bins."""
+    """Sustained traffic with training, transmit leading by 200 bins, then short symbols led by whole ones."""
     s = Scenario("workload", seed=11, figures=FIGURE_WORKLOAD)
     signals = Signals(random.Random(110))
     setup(s, 14, 1920)
@@ -94,6 +116,11 @@ def workload():
         s.rx_symbol(signals.receive(length), train=int(number != 2), gates=gates)
     s.read_taps([0, 1, 2, 957, 1898, 1899, 1900, 1919])
     s.read(SYMBOLS)
+    check_status(s)
+
+    # NBINS mod 12 of 1 puts a lone bin in the last history word
+    s.write(NBINS, 37)
+    symbol_chain(s, signals, 37, [(37, 1, False)] * 4)
     check_status(s)
     return s
 
@@ -126,6 +153,11 @@ def stalls(name, seed, ready_mode, nbins, step, symbols):
     s.tx_symbol(signals.transmit(nbins))
     s.rx_symbol(signals.receive(nbins), train=1)
     s.read_taps([0, nbins - 1])
+
+    # Latency without stall
+    s.pace(255, 255, READY_HIGH)
+    symbol_chain(s, signals, nbins, [(nbins, 1, False)])
+    check_status(s)
     return s
 
 
@@ -215,6 +247,11 @@ def arithmetic():
     s.tx_symbol(signals.transmit(nbins))
     s.rx_symbol(signals.noise_only(nbins, 32767), train=1)
     s.read_taps([2, 17, 23])
+    check_status(s)
+
+    # Latency without stall
+    s.pace(255, 255, READY_HIGH)
+    symbol_chain(s, signals, nbins, [(nbins, 1, False)])
     check_status(s)
     return s
 
@@ -343,7 +380,7 @@ def host_access():
 
 # ---------------------------------------------------------------- framing
 def framing():
-    """Unframed beats, transmit ahead and late, short and long symbols, partial last words."""
+    """Unframed beats, transmit ahead and late, short and long symbols, partial last words, cut symbols."""
     s = Scenario("framing", seed=41, rx_density=210, tx_density=220, ready_mode=READY_PULSES)
     rng = random.Random(410)
     signals = Signals(rng)
@@ -402,6 +439,18 @@ def framing():
     s.rx_symbol(signals.receive(47), train=1)
     s.read_taps([0, 46])
     check_status(s)
+
+    # Receive symbols cut short, each followed by a start beat whose transmit symbol is complete
+    s.pace(255, 255, READY_HIGH)
+    nbins = 26
+    s.write(NBINS, nbins)
+    s.write(STEP, 9)
+    plan = [(19, 1, True), (19, 1, False), (1, 0, False), (5, 0, True), (12, 0, True), (19, 0, True),
+            (19, 0, False), (1, 1, False), (5, 1, True), (12, 1, True), (12, 1, False), (2, 1, True)]
+    symbol_chain(s, signals, nbins, plan)
+    s.read_taps([0, 11, 18, 19, 25])
+    s.read(SYMBOLS)
+    check_status(s)
     return s
 
 
@@ -455,6 +504,11 @@ def control_changes():
     check_status(s)
 
     freeze(s, signals)
+
+    # Latency without stall
+    s.pace(255, 255, READY_HIGH)
+    symbol_chain(s, signals, 96, [(96, 1, False)])
+    check_status(s)
     return s
 
 
@@ -621,6 +675,12 @@ def reset_traffic():
     setup(s, 10, nbins)
     traffic(1)
     s.claim("changed", frozen, s.read_taps(probe))
+    check_status(s)
+
+    # Symbols with as little gap as a complete transmit symbol allows, NBINS mod 12 of 1
+    s.pace(255, 255, READY_HIGH)
+    s.write(NBINS, 25)
+    symbol_chain(s, signals, 25, [(25, 1, True)] * 4)
     check_status(s)
     return s
 
