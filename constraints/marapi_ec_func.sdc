@@ -12,14 +12,12 @@ set_clock_uncertainty -hold  8   [get_clocks {clk_core clk_cfg}]
 
 # ---------------------------------------------------------------- mode
 # The flow sets MARAPI_SCAN_EN_FREE and leaves scan_en unset, so that the
-# shift paths get hold repair together with the functional ones.
-if {![info exists ::env(MARAPI_SCAN_EN_FREE)] || !$::env(MARAPI_SCAN_EN_FREE)} {
+# shift paths get hold repair together with the functional ones, and the
+# enable's tree is built to its scan shift budget (scan enable, below).
+set scan_en_free [expr {[info exists ::env(MARAPI_SCAN_EN_FREE)] && $::env(MARAPI_SCAN_EN_FREE)}]
+if {!$scan_en_free} {
     # Scan shift is off in functional mode.
     set_case_analysis 0 [get_ports scan_en]
-} else {
-    # The flow only. The enable's setup belongs to scan shift at 5 ns, and
-    # timing it at the functional period made repair chase the enable tree.
-    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ---------------------------------------------------------------- boundary
@@ -92,8 +90,31 @@ marapi_port_budget $cfg_outside 1600 \
 
 # scan, south: chains 0 to 7 on clk_core, chain 8 on clk_cfg
 marapi_port_budget $core_outside 390 \
-    [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
+    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 marapi_port_budget $cfg_outside 390 [get_ports {scan_in[8]}] [get_ports {scan_out[8]}]
-set_input_delay {*}$cfg_outside -max 390 -add_delay [get_ports scan_en]
-set_input_delay {*}$cfg_outside -min 0   -add_delay [get_ports scan_en]
+
+# scan enable
+# The enable changes only in scan shift, where it has 2.0 ns of the 5 ns
+# period at both clocks. The flow times it at the functional periods, so
+# its late input delay there is 2.0 ns less the difference of the periods,
+# which leaves the enable's tree the same time as in scan shift.
+if {$scan_en_free} {
+    set scan_en_core [expr {2000 - (5000 - 976.5625)}]
+    set scan_en_cfg  [expr {2000 - (5000 - 4000)}]
+} else {
+    set scan_en_core 390
+    set scan_en_cfg  390
+}
+set_input_delay {*}$core_outside -max $scan_en_core [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$cfg_outside  -max $scan_en_cfg -add_delay [get_ports scan_en]
+set_input_delay {*}$cfg_outside  -min 0 -add_delay [get_ports scan_en]
+
+# The enable is timed to each domain from that domain's own edge. Its
+# arrival against the other clock's edge is not a crossing, and would
+# otherwise fall under the one-period bound of the crossings above.
+if {$scan_en_free} {
+    set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_cfg]
+    set_false_path -from [get_clocks clk_cfg] -through [get_ports scan_en] -to [get_clocks clk_core]
+}

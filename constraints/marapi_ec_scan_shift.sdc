@@ -11,9 +11,9 @@ set_clock_uncertainty -setup 120 [get_clocks clk_cfg]
 set_clock_uncertainty -hold  8   [get_clocks {clk_core clk_cfg}]
 
 # ---------------------------------------------------------------- mode
-# Shift mode: every scan flip-flop shifts, every clock gate is open and the
-# SRAM enables are forced low.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed, not held. Its edges into and out of shift meet the
+# scan flip-flops, the clock gates' test enables and the SRAM wrappers at
+# the shift period, and the capture paths are timed at that period too.
 
 # ---------------------------------------------------------------- boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -80,3 +80,9 @@ marapi_port_budget $core_outside 2000 \
 marapi_port_budget $cfg_outside 2000 [get_ports {scan_in[8]}] [get_ports {scan_out[8]}]
 set_input_delay {*}$cfg_outside -max 2000 -add_delay [get_ports scan_en]
 set_input_delay {*}$cfg_outside -min 0    -add_delay [get_ports scan_en]
+
+# The enable is timed to each domain from that domain's own edge. Its
+# arrival against the other clock's edge is not a crossing, and would
+# otherwise fall under the one-period bound of the crossings above.
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_cfg]
+set_false_path -from [get_clocks clk_cfg] -through [get_ports scan_en] -to [get_clocks clk_core]
