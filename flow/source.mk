@@ -7,7 +7,7 @@
 # names: the adaptation freeze of release 1.2, then the latency mend of
 # release 1.3.
 SOURCE_DIR     := build/src
-SOURCE_PATCHES  = eco/freeze/rtl.patch eco/freeze/tb.patch $(sort $(wildcard eco/latency/*.patch))
+SOURCE_PATCHES  = eco/freeze/rtl.patch eco/freeze/tb.patch eco/latency/rtl.patch eco/latency/tb.patch
 SOURCE_LOCKED   = $(patsubst $(SOURCE_DIR)/%,%,$(MARAPI_RTL)) tb/marapi_ec_tb.sv
 SOURCE_FILES    = $(MARAPI_RTL) $(SOURCE_DIR)/tb/marapi_ec_tb.sv
 SOURCE_MARK     = $(SOURCE_DIR)/patches.txt

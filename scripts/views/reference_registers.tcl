@@ -70,8 +70,8 @@ proc load_parasitics {} {
 load_parasitics
 
 # ---------------------------------------------------------------- constraints
-# Sign-off holds scan_en by case analysis in both modes, so the flow's
-# switch that leaves it free is cleared.
+# The mode's SDC is read as sign-off reads it, without the flow's switch
+# that times scan_en at the functional period.
 unset -nocomplain ::env(MARAPI_SCAN_EN_FREE)
 set ::clock_tree_built 1
 cd $root
