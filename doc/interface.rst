@@ -58,8 +58,13 @@ the input buffer until the transmit word that holds it has been written. A
 later transmit bin therefore delays the receive bins of its 12-bin word.
 When a symbol follows the previous one without a gap and NBINS mod 12 is 1
 or 2, ``rx_tready`` can be low for up to 6 cycles before its start beat.
-A receive symbol that ends before NBINS bins makes the next start-of-symbol
-bin wait a few cycles while the word queues are refilled.
+The limit of edge 8 also holds after a receive symbol that ends before
+NBINS bins, except after a train symbol cut short at 2 to 8 bins whose last
+bin is followed at once by the next start beat. The bins of the next symbol
+in the tap word that this last bin is still adapting wait for its update, and
+the bins after them follow in order. Such bins left up to 16 cycles after their
+receive transfer in the cases measured (cut at 2 or 3 bins: 16, at 4 or 5:
+13, at 6: 11, at 7 or 8: 10), which misses the latency limit.
 
 2 Register port
 ===============

@@ -232,8 +232,10 @@ that wants it:
 3. a filter read (prefetch);
 4. the read cycle of a host access.
 
-A read-modify-write holds filter reads off its macro from its read to its
-write, so no filter read can fall between them.
+A write-back that is alone in its queue gives way to a filter read of its
+macro: a full write always, and a read-modify-write only to the read of word
+0 at a flush (section 5.6). A read-modify-write holds filter reads off its
+macro from its read to its write, so no filter read can fall between them.
 
 5.3 Cleared words
 -----------------
@@ -292,13 +294,20 @@ with word 0 of symbol n + 1, so the start-of-symbol bin normally finds its
 words waiting and the latency stays at 6 cycles. NBINS is at least 24, so
 words 0 and 1 of a symbol exist before its NBINS is known.
 
-When a numbered start-of-symbol bin reaches the head of S0 and a queue is not
-fetching its symbol, because the receive symbol before it ended early, both
-queues are flushed, reads in flight are discarded, and fetching restarts at
-word 0.
+When a numbered start-of-symbol bin is at the head of S0 and a queue holds
+another symbol, because the receive symbol before it ended early, that queue
+is flushed in the same cycle, its reads in flight are discarded, and word 0
+of the new symbol is read at once. The start bin takes lane 0 from the
+captured read data while its entry is still filling, so it leaves at edge 8
+at the latest.
 
-A filter read of a tap word whose write-back is still pending (which happens
-only after a receive symbol cut short) is held until the write-back is done.
+After a train symbol cut short, a tap word can be queued while trained bins
+of that symbol are still in the updater. Each later write-back of the word
+also writes its lanes into the queue entry, and S1 does not read the entry
+until no update of the word is left in the updater. A filter read waits only
+for write-backs that have left the updater and are not yet done. A bin that
+needs a tap which the cut symbol is still adapting therefore waits for that
+update (interface specification, section 1.4).
 
 5.7 Tap clear
 -------------
@@ -457,7 +466,11 @@ bins_per_kcycle          1000 x bins / cycles, cycles counted inclusively
                          symbol of the workload run (one bubble gives 999);
                          the lowest symbol counts
 latency_cycles           Largest number of cycles from a bin's receive
-                         transfer to its output transfer in the workload run
+                         transfer to its output transfer, over the bins for
+                         which ``out_tready`` was high at every edge between
+                         the two and whose transmit symbol was complete
+                         before their receive start beat; printed by every
+                         run
 stall_accept_bins        Largest number of receive transfers on or after the
                          first edge at which out_tready is sampled low, while
                          it stays low
@@ -465,10 +478,10 @@ stall_accept_bins        Largest number of receive transfers on or after the
 
 The testbench also fails by itself at these limits, so that the gate-level
 runs of the synthesised and final netlists hold them too. The workload run
-fails on a symbol below 1000, on a bin later than 8 cycles, and when it
-measures no symbol. Every run fails on a third receive or transmit transfer
-after ``out_tready`` is sampled low. Two faults of the sign-off
-configuration show the workload run failing. ``rx_bubble_per_symbol`` lowers
+fails on a symbol below 1000 and when it measures no symbol. Every run fails
+on a bin of the latency figure later than 8 cycles, when it has no such bin,
+and on a third receive or transmit transfer after ``out_tready`` is sampled
+low. Two faults of the sign-off configuration show the workload run failing. ``rx_bubble_per_symbol`` lowers
 ``rx_tready`` for one cycle after each start of symbol, which gives 999 on
 every symbol. ``start_bin_held`` holds each start-of-symbol bin three more
 cycles in S0, which gives a latency of 9 cycles at an unchanged rate.
