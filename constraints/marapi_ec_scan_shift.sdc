@@ -78,11 +78,9 @@ marapi_port_budget $core_outside 2000 \
     [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 marapi_port_budget $cfg_outside 2000 [get_ports {scan_in[8]}] [get_ports {scan_out[8]}]
-set_input_delay {*}$cfg_outside -max 2000 -add_delay [get_ports scan_en]
-set_input_delay {*}$cfg_outside -min 0    -add_delay [get_ports scan_en]
 
-# The enable is timed to each domain from that domain's own edge. Its
-# arrival against the other clock's edge is not a crossing, and would
-# otherwise fall under the one-period bound of the crossings above.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_cfg]
-set_false_path -from [get_clocks clk_cfg] -through [get_ports scan_en] -to [get_clocks clk_core]
+# The enable is given against clk_core. In scan shift both clocks run from
+# the tester's edges, so its paths into the clk_cfg registers are bounded to
+# the shift period less clk_cfg's uncertainty, in place of the one-period
+# bound of the crossings above.
+set_max_delay 4880 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_cfg]
