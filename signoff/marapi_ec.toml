@@ -55,14 +55,14 @@ reason = "response data held on clk_core while its toggle is outstanding, captur
 
 [[crossing]]
 scheme = "reset"
-modes  = ["func"]
+modes  = ["func", "scan_shift"]
 from   = ["rst_core_n"]
 to     = ["u_core_reset_sync.release_n", "u_core_reset_sync.rst_out_n", "u_reg_port.u_core_reset_to_cfg.stage"]
 reason = "core reset pin into its own reset synchroniser and into the clk_cfg synchroniser that clears the register port's end of the crossing"
 
 [[crossing]]
 scheme = "reset"
-modes  = ["func"]
+modes  = ["func", "scan_shift"]
 from   = ["rst_cfg_n"]
 to     = ["u_reg_port.u_cfg_reset_sync.release_n", "u_reg_port.u_cfg_reset_sync.rst_out_n", "u_reg_port.u_cfg_reset_to_core.stage"]
 reason = "configuration reset pin into its own reset synchroniser and into the clk_core synchroniser that clears the core's end of the crossing"
