@@ -30,17 +30,17 @@ clk_cfg   250 MHz   register port                      none
 
 Insertion delay is the latest arrival of the rising edge at a register or
 SRAM clock pin, counted from the clk_core pin with the 5% derate, and skew is
-the spread of those arrivals. The project's clock report of run r16 measures
+the spread of those arrivals. The project's clock report of run r18 measures
 them on the final layout and the sign-off extraction of the same run, over
-8,222 sinks. Both modes give the same figures, which are listed in the
+8,234 sinks. Both modes give the same figures, which are listed in the
 following table, all within the limits.
 
 ====== ==================== =========
 Corner Insertion delay (ps) Skew (ps)
 ====== ==================== =========
-SS     340.6                54.2
-TT     267.0                41.9
-FF     235.6                41.7
+SS     341.6                54.1
+TT     268.7                43.4
+FF     233.2                39.5
 ====== ==================== =========
 
 Each reset is asserted asynchronously and released synchronously inside the
@@ -87,33 +87,33 @@ the drops of the levels add.
 4.2 Power
 ---------
 
-The power of run r16 is that of the sign-off command on the final netlist
+The power of run r18 is that of the sign-off command on the final netlist
 with its extracted parasitics, at TT in the functional mode. The activity is
 taken from the testbench's workload run (``+test=workload``), in which the
 inputs are valid every cycle and ``out_tready`` stays high, with clk_core at
-0.976 ns and clk_cfg at 4 ns over 9,231.5 ns. The run annotates every one of
-the 211,960 pins, clock pins included, so gated clocks count. It has no cell
+0.976 ns and clk_cfg at 4 ns over 9,599.4 ns. The run annotates every one of
+the 218,852 pins, clock pins included, so gated clocks count. It has no cell
 delays, so glitch power is not counted. The power is given in the following
 table.
 
 ================================ ==========
 Part                             Power (mW)
 ================================ ==========
-Clock tree                       11.18
-Flip-flops                       8.18
-Logic                            10.09
-SRAMs, six                       47.79
-Total                            77.24
+Clock tree                       8.51
+Flip-flops                       8.01
+Logic                            8.95
+SRAMs, six                       47.78
+Total                            73.25
 ================================ ==========
 
 The specification counts each SRAM at 5 mW. These 30.00 mW are added to the
-17.79 mW of the SRAMs' Liberty view in the SRAM figure. Leakage is 0.91 mW of the
-total, and the workload run takes 713.1 nJ.
+17.78 mW of the SRAMs' Liberty view in the SRAM figure. Leakage is 0.88 mW of the
+total, and the workload run takes 703.2 nJ.
 
 4.3 Static drop
 ---------------
 
-The static drop of run r16 is that of the sign-off command at the power of
+The static drop of run r18 is that of the sign-off command at the power of
 section 4.2, with ideal supplies on the M9 supply pins (10 VDD and 11 VSS
 straps). The drops are given in the following table, with the share of the
 block's 2% that they take.
@@ -121,8 +121,8 @@ block's 2% that they take.
 ====== =============== ===== =============
 Rail   Drop of 0.7 V   mV    Share of 2%
 ====== =============== ===== =============
-VDD    0.80%           5.61  40%
-VSS    0.75%           5.24  37%
+VDD    0.71%           4.98  36%
+VSS    0.70%           4.87  35%
 ====== =============== ===== =============
 
 5 Test
@@ -132,28 +132,33 @@ The block has nine scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 7 hold clk_core flip-flops and chain 8 holds clk_cfg flip-flops. In scan
 shift both clocks run at 200 MHz and ``scan_en`` is high. SRAM chip enables
 are held low while ``scan_en`` is high, and every clock gate passes the clock.
+``scan_en`` is timed in scan shift, where it may change up to 2.0 ns after
+the clk_core edge, into every scan flip-flop, clock gate and SRAM wrapper.
+Its paths into the clk_cfg registers are bounded to 4,880 ps from that edge,
+which assumes that the tester's clk_cfg edges coincide with its clk_core
+edges during shift.
 The scan flip-flop of the kit has only an inverted output, so every stage of
 a chain inverts, and a chain's output is true or inverted according to its
 length and the inverters that the flow added between its stages.
 
-The project's scan shift check of run r16 traces the chains in the final
+The project's scan shift check of run r18 traces the chains in the final
 netlist and shifts a pattern through each of them at 200 MHz. Every chain
-passes. The chains of run r16 are given in the following table, where the
+passes. The chains of run r18 are given in the following table, where the
 output is the bit at ``scan_out`` against the bit shifted in at ``scan_in``.
 
 ===== ======== ========== ===========
 Chain Clock    Flip-flops Output
 ===== ======== ========== ===========
-0     clk_core 1,025      inverted
-1     clk_core 1,026      true
-2     clk_core 1,026      true
-3     clk_core 1,026      true
-4     clk_core 1,025      inverted
-5     clk_core 1,026      true
-6     clk_core 1,026      true
-7     clk_core 1,026      true
-8     clk_cfg  113        inverted
-All            8,319
+0     clk_core 1,027      inverted
+1     clk_core 1,027      inverted
+2     clk_core 1,027      inverted
+3     clk_core 1,028      true
+4     clk_core 1,027      inverted
+5     clk_core 1,027      inverted
+6     clk_core 1,027      inverted
+7     clk_core 1,028      true
+8     clk_cfg  114        true
+All            8,332
 ===== ======== ========== ===========
 
 The 18 flip-flops with an asynchronous reset (the reset and handshake
@@ -183,11 +188,12 @@ signed-off run and from the sign-off command's extraction of it, into
 line, and the flow is then not rebuilt. The abstract and the three timing
 models are also committed under ``views/`` by ``make views-update``, and the
 sign-off command compares the committed files with a fresh build. The
-figures in this section are of the views of run r16, whose ``make
-signoff`` passed sign-off and compared the committed abstract and timing
-models with its own build. The abstract and timing models under
-``views/`` were built from run r16a, whose final database and netlist r16
-reproduced byte for byte (its GDS differs only in the structures' dates).
+figures in this section are of the views of run r18 (release 1.3), which
+its ``make signoff`` built and which are committed, except where a
+section names release 1.1's run r16. The hand-off SDC and its port timing
+in section 7.2 were built again from r18's final netlist and extraction
+with the scan shift SDC of commit d4bc45a, because r18's own ``make
+views`` stopped on the models check (section 7.4) before its port timing.
 
 7.1 Files
 ---------
@@ -213,8 +219,8 @@ and layer where it is placed (M4 and M5), and the VDD and VSS pins as the
 M9 straps at the chip grid's pitch of 24 um (10 VDD and 11 VSS straps). It
 obstructs M1 to M7 over the whole outline and, on M8, the 16 supply straps
 of the block. M9 carries only the supply pins. The netlist with physical
-cells holds 171,723 instances, of which 113,182 have no signal pin, and
-8,319 scan flip-flops. The kit has one set of extraction rules, so the three
+cells holds 168,612 instances, of which 109,197 have no signal pin, and
+8,332 scan flip-flops. The kit has one set of extraction rules, so the three
 SPEF files hold the same parasitics and the corners differ by their cell
 libraries only.
 
@@ -240,17 +246,17 @@ registers with the same mean arrival can differ in each by more than 1 ps.
 in one session for each corner and mode as in sign-off, and the SDC is
 built again whenever the netlist or the parasitics change. A top that
 instantiates the block puts the instance's name in front of the pin. The
-registers of run r16 are given in the following table, with the largest
+registers of run r18 are given in the following table, with the largest
 difference of their arrivals from those of sign-off's registers. Both modes
 give the same registers.
 
 ======== ============================================= ============================================= ===============
 Clock    Register of the hand-off SDC                  Sign-off's registers at SS and FF             Difference (ps)
 ======== ============================================= ============================================= ===============
-clk_core ``u_tap_scheduler/cleared[1][152]$_DFFE_PP_`` ``u_hist_reader/entry_mask[0][33]$_DFFE_PP_`` 0.20
-                                                       ``u_reg_port/core_data[29]$_DFFE_PP_``
-clk_cfg  ``u_reg_port/msg_data[2]$_DFFE_PP_``          ``u_reg_port/nbins[10]$_SDFFE_PN1P_``         0.69
-                                                       ``u_reg_port/tap_index_bin[2]$_SDFFE_PN0P_``
+clk_core ``u_echo_filter/s3_rows[88]$_DFF_P_``         ``u_tap_updater/x_line[126]$_DFF_P_``         0.96
+                                                       ``u_hist_reader/fetch_bin[3]$_SDFFE_PP0P_``
+clk_cfg  ``u_reg_port/msg_data[16]$_DFFE_PP_``         ``u_reg_port/msg_data[26]$_SDFFCE_PN0P_``     0.11
+                                                       ``u_reg_port/nbins[5]$_SDFFE_PN0P_``
 ======== ============================================= ============================================= ===============
 
 ``make handoff-timing`` holds the hand-off SDC to sign-off. It times the
@@ -260,12 +266,12 @@ sign-off on the inputs so that both sides see the same transitions. It
 times the same netlist and SPEF with the flow's own constraints as sign-off
 reads them, and fails where the worst setup or hold slack of a port group
 differs from sign-off's by more than 1 ps. That tolerance lies above the
-0.69 ps by which the clk_cfg register misses sign-off's at one corner, and
+0.96 ps by which the clk_core register misses sign-off's at one corner, and
 far below any margin that the top budgets from. The sign-off figures equal
 those of the sign-off run's own reports wherever these name the port, which
 they do for every output.
 
-The following table gives the worst slack of each port group in run r16,
+The following table gives the worst slack of each port group in run r18,
 in ps, as sign-off times it, and the largest difference of the hand-off
 SDC's slack from it over the four figures of the row, positive where the
 hand-off SDC is looser.
@@ -273,26 +279,26 @@ hand-off SDC is looser.
 ==================================== ========== ======== ======= ======== ======= ==========
 Ports                                Mode       SS setup SS hold FF setup FF hold Difference
 ==================================== ========== ======== ======= ======== ======= ==========
-rx_tdata, rx_tuser, rx_tvalid        func       64.9     72.1    262.6    16.6    -0.20
-rx_tready                            func       389.1    126.4   475.8    61.0    0.20
-tx_tdata, tx_tuser, tx_tvalid        func       42.4     29.5    191.1    8.8     -0.19
-tx_tready                            func       188.4    171.4   296.8    95.8    0.20
-out_tready                           func       41.9     88.2    208.3    33.0    -0.20
-out_tdata, out_tuser, out_tvalid     func       226.3    97.7    335.5    51.8    0.20
-cfg_req, cfg_we, cfg_addr, cfg_wdata func       1353.9   55.9    1791.3   18.0    -0.69
-cfg_ack, cfg_rdata                   func       1995.3   110.0   2140.0   55.5    0.69
-scan_en, scan_in                     func       337.4    25.4    436.9    16.1    -0.20
-scan_out                             func       294.7    88.5    403.6    41.7    0.20
-rx_tdata, rx_tuser, rx_tvalid        scan_shift 2478.3   72.1    2676.1   16.6    -0.20
-rx_tready                            scan_shift 2802.5   126.4   2889.3   61.0    0.20
-tx_tdata, tx_tuser, tx_tvalid        scan_shift 2595.8   29.5    2744.6   8.9     -0.20
-tx_tready                            scan_shift 2741.8   171.4   2850.3   95.8    0.20
-out_tready                           scan_shift 2505.3   88.2    2671.7   33.0    -0.20
-out_tdata, out_tuser, out_tvalid     scan_shift 2689.7   97.7    2798.9   51.8    0.20
-cfg_req, cfg_we, cfg_addr, cfg_wdata scan_shift 1953.9   55.9    2391.3   18.0    -0.69
-cfg_ack, cfg_rdata                   scan_shift 2595.3   110.0   2740.0   55.5    0.69
-scan_en, scan_in                     scan_shift 2722.1   25.4    2793.6   16.1    0.36
-scan_out                             scan_shift 2708.1   88.5    2796.8   41.7    -0.36
+rx_tdata, rx_tuser, rx_tvalid        func       66.5     65.5    276.5    22.6    0.97
+rx_tready                            func       282.2    236.2   412.8    117.4   -0.96
+tx_tdata, tx_tuser, tx_tvalid        func       26.5     48.5    171.2    16.1    0.97
+tx_tready                            func       157.1    209.6   263.1    121.9   -0.96
+out_tready                           func       63.3     78.7    268.5    20.6    0.97
+out_tdata, out_tuser, out_tvalid     func       289.4    107.1   382.2    58.8    -0.97
+cfg_req, cfg_we, cfg_addr, cfg_wdata func       1741.2   44.0    1986.6   14.4    -0.11
+cfg_ack, cfg_rdata                   func       2132.0   96.2    2206.1   45.5    0.11
+scan_en, scan_in                     func       322.2    33.8    422.9    14.2    0.96
+scan_out                             func       304.8    110.1   410.9    56.2    -0.96
+rx_tdata, rx_tuser, rx_tvalid        scan_shift 2479.9   65.5    2689.9   22.6    0.97
+rx_tready                            scan_shift 2695.6   236.2   2826.2   117.4   -0.96
+tx_tdata, tx_tuser, tx_tvalid        scan_shift 2579.9   48.5    2724.7   16.1    0.97
+tx_tready                            scan_shift 2710.5   209.6   2816.5   121.9   -0.96
+out_tready                           scan_shift 2526.7   78.7    2731.9   20.6    0.97
+out_tdata, out_tuser, out_tvalid     scan_shift 2752.8   107.1   2845.7   58.8    -0.97
+cfg_req, cfg_we, cfg_addr, cfg_wdata scan_shift 2341.2   44.0    2586.6   14.4    -0.11
+cfg_ack, cfg_rdata                   scan_shift 2732.0   96.2    2806.1   45.5    0.11
+scan_en, scan_in                     scan_shift 1964.9   33.8    2323.5   14.2    0.96
+scan_out                             scan_shift 2700.8   110.1   2787.2   56.2    -0.96
 ==================================== ========== ======== ======= ======== ======= ==========
 
 The SDC of the views first built from run r16 gave the budgets against the
@@ -322,7 +328,10 @@ output from the clock edge. Built with the SDC of section 7.2, they are
 identical, byte for byte, to those built with budgets against the clock
 pins.
 
-The following table gives the models of run r16 beside the port budgets.
+The following table gives the models of run r16 (release 1.1) beside the
+port budgets. The project's models check does not read the models of run
+r18, because the table of ``tx_tready`` starts at 11.52 fF (section 7.4),
+so they are not tabled here.
 An input figure is the setup and hold, in ps, before and after the rising
 edge at the block's clock pin. An output figure is the largest
 clock-to-output, in ps from that edge, into the specification's 5 fF. The
@@ -349,9 +358,10 @@ In the models of run r12 (not read again on r16's) the clk_core tree path from t
 registers runs from 244.7 to 332.8 ps at SS, 197.5 to 258.3 ps at TT and
 170.8 to 228.7 ps at FF, and the clk_cfg tree path from 120.2 to 168.6,
 101.5 to 144.7 and 92.2 to 132.4 ps. The scan ports have a budget of 390 ps
-in the functional mode and 2.0 ns in scan shift. At SS, ``scan_en`` needs
-2,718.5 ps of setup to clk_core, which only the 5.0 ns shift period can
-give, and is held at 0 in the functional mode. The clock-to-output of
+in the functional mode and 2.0 ns in scan shift. In the SS model of run
+r18, ``scan_en`` needs 643.7 ps of setup to clk_core (2,688.5 ps in run
+r16's, before the enable was timed), and it is held at 0 in the
+functional mode. The clock-to-output of
 ``scan_out`` reaches 528.8 ps at SS.
 
 7.4 Limits of the models
@@ -365,6 +375,12 @@ output load only, with the clock pin taken as a sharp edge. The SRAM has a
 typical-only timing view, so every figure of a path through an SRAM is an
 estimate. The top must keep its own derate and margin on the block's arcs
 for these reasons.
+
+In run r18 the flow drives ``tx_tready`` from a BUFx16f wire buffer, whose
+Liberty tables start at 11.52 fF, so the models' tables for that port start
+there too, above the specification's 5 fF load. A top that loads the port
+with less reads the model's first entries extrapolated. The project's
+models check fails on it.
 
 8 Pins
 ======
@@ -420,14 +436,16 @@ south 13    ``cfg_rdata[31:0]`` M5    100.224   128.136
 9 Release 1.2
 =============
 
-Release 1.2 adds the adaptation freeze, CONTROL bit 1 (interface
+Release 1.2 added the adaptation freeze, CONTROL bit 1 (interface
 specification, section 2.2.1), as an ECO on the routed database of release
 1.1. With FREEZE at 0 the block is the block of release 1.1, cycle for
-cycle, and its ID register reads version 0x02. The RTL, testbench, model
-and vectors of the change are patches under ``eco/freeze/``, which
-``make freeze-source`` applies to a copy in ``build/freeze/src``. Release
-1.1's own files are unchanged, and its flow rebuilds its database as
-before.
+cycle, and its ID register reads version 0x02. The RTL and testbench of the
+change are patches under ``eco/freeze/``. Its ECO flow (``flow/freeze.mk``
+and its scripts) and its sign-off configuration stay in the tree but are
+not part of ``make``, and run at its tag (release-1.2, commit 796bfc3),
+where ``make freeze-source`` applies the patches to a copy in
+``build/freeze/src``. From release 1.3 on, the freeze is built from the
+RTL (section 10).
 
 9.1 What changes at the boundary
 --------------------------------
@@ -459,8 +477,8 @@ Chain Clock    Flip-flops Output      New flip-flop and its place
 9.3 Views
 ---------
 
-``make freeze-views`` builds the views of release 1.2 from the ECO's final
-database into ``build/freeze/views``, as section 7 describes, and
+At release 1.2's tag, ``make freeze-views`` builds its views from the
+ECO's final database into ``build/freeze/views``, as section 7 describes, and
 ``make freeze-views-update`` copies the abstract and the three timing
 models into ``eco/freeze/views/``, which release 1.2's sign-off compares
 with a fresh build. The abstract is the same file as release 1.1's. The
@@ -471,3 +489,38 @@ found on release 1.2's own layout
 ``u_reg_port/msg_data[36]`` for clk_cfg in run r17b), and
 ``make handoff-timing`` found every port group within 1 ps of sign-off's
 timing there too.
+
+10 Release 1.3
+==============
+
+Release 1.3 is laid out again from its RTL (run r18). ``make source``
+copies the locked RTL and testbench of release 1.1 into ``build/src`` and
+applies the freeze patches and then the latency patches
+(``eco/latency/``), and ``design.json`` names that copy, so every build
+starts from it. The function is that of release 1.2, with FREEZE and ID
+version 0x02, except for the timing of a start-of-symbol bin after a
+receive symbol cut short (interface specification, section 1.4).
+
+10.1 What changes at the boundary
+---------------------------------
+
+The pins, their order, the outline and the grid are those of release 1.1,
+and the LEF is the same file. The host sees FREEZE and ID version 0x02 as
+in release 1.2. The scan chains change length (section 5), and
+``scan_en`` is timed in scan shift (section 5). The timing models and the
+hand-off SDC are those of run r18 (section 7).
+
+10.2 Latency
+------------
+
+A start-of-symbol bin that follows a receive symbol cut short no longer
+waits for the word queues to be refilled: each queue reads word 0 of the
+new symbol in the cycle that the start bin reaches the head of S0. Every
+bin that meets no stall, and whose transmit symbol was transferred before
+its receive start of symbol, leaves within 8 cycles, except after a train
+symbol cut short at 2 to 8 bins whose last bin is followed at once by the
+next start beat. Those bins wait for the taps that the cut symbol is
+still adapting and left up to 16 cycles after their receive transfer in
+the testbench (interface specification, section 1.4). The receiver must
+allow for that after such a symbol.
+

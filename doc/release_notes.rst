@@ -5,6 +5,15 @@ Marapi-EC release notes
 1 Status
 ========
 
+Release 1.3 of ``marapi_ec`` is the final database of run r18, a single
+``make signoff`` from a clean checkout of commit f915a5e into an empty
+build folder (runs/r18_signoff.rst), laid out again from the RTL with the
+adaptation freeze, the latency mend and ``scan_en`` timed in scan shift.
+Its views and recorded figures are those of commit 2906e3d. Release 1.3
+is not signed off (section 6.3). Setup at SS is +24.0 ps and hold at FF
++12.8 ps, in both modes.
+
+
 Release 1.2 of ``marapi_ec`` adds the adaptation freeze, CONTROL bit 1
 (interface specification, sections 2.2.1 and 3), made as an ECO on the
 final database of release 1.1 (run record r17). It is the final database
@@ -134,3 +143,54 @@ The following limitations are known.
 * The bench cannot see inside the block, so that the pipeline stood still
   around a FREEZE write made while ``out_tready`` was held low rests on
   the run's outputs, not on an observation of the stall.
+
+6 Release 1.3
+=============
+
+6.1 Change
+----------
+
+The function is release 1.2's, now built from the RTL rather than as an
+ECO. Two things change:
+
+* A start-of-symbol bin after a receive symbol cut short no longer waits
+  for the word queues to be refilled (interface specification, section
+  1.4). After a train symbol cut short at 2 to 8 bins whose last bin is
+  followed at once by the next start beat, bins of the next symbol still
+  wait for the taps that the cut symbol is adapting, up to 16 cycles in
+  the testbench.
+* ``scan_en`` is timed in scan shift against its 2.0 ns budget, and the
+  flow builds its tree to that budget.
+
+6.2 How it was made
+-------------------
+
+The RTL and testbench of release 1.1 stay locked. ``make source`` applies
+the freeze patches and the latency patches (``eco/latency/``) to a copy
+that ``design.json`` names, and ``make signoff`` lays the block out from
+it with the flow of release 1.1 and the constraints of this release (run
+r18).
+
+6.3 Known limitations
+---------------------
+
+The following limitations are known.
+
+* The latency limit of 8 cycles is missed after a train symbol cut short
+  at 2 to 8 bins whose last bin is followed at once by the next start
+  beat: the framing run of the testbench measures 16 cycles and fails.
+  Bit-exact adaptation makes a bin of the next symbol wait for the update
+  of its tap by the cut symbol's last bin. The miss is in signoff/pending.
+* While the framing run fails, the sign-off command does not measure
+  coverage or mutants, and its gate-level runs fail on the same bins.
+* The sign-off command's ``rtl`` check fails: it finds the next states of
+  808 registers of the history reader, and 19 SRAM address and
+  write-enable inputs, different from the RTL's, while the final netlist
+  is proved equal to the synthesised one and every bench run gives the
+  same outputs on the RTL and on both netlists. Its cause is not found yet
+  (run record r18, section 5).
+* The project's models check fails on ``tx_tready``, whose model tables
+  start at 11.52 fF, above the specification's 5 fF load (integration
+  notes, section 7.4).
+* The release run (``--release``) cannot pass while these items are open.
+

@@ -491,7 +491,10 @@ twelve bench runs of the present testbench on the synthesised netlist and on
 the final netlist, each from three random starts and from all ones. All 96
 simulations passed. Release 1.2 runs its own patched testbench on its own
 synthesised and final netlists in the same way, and in its run r17a all 96
-simulations passed as well.
+simulations passed as well. In run r18 of release 1.3 the framing run
+failed on both netlists from every start, on the same late bins as on the
+RTL (interface specification, section 1.4), and the other 88 simulations
+passed.
 
 10.1 Derived rules
 ------------------

@@ -54,6 +54,11 @@ r17a    5fa8c22     freeze ECO on r16,  +13.1      0           +6.6      0      
                     GDS, full sign-off
 r17b    867d633     freeze ECO on r16,  +9.6       0           +6.6      0          0       8,554
                     GDS, full sign-off
+r18a    4e9ad10+    tree stage, trial   +12.7      0           +14.0     -          -       8,096
+r18b    f915a5e+    detailed placement, -23.4      -0.102      -         -          -       8,042
+                    trial
+r18     f915a5e     GDS with ECO stage, +24.0      0           +12.8     0          0       8,515
+                    full sign-off
 ======= =========== =================== ========== =========== ========= ========== ======= ===============
 
 Run r02 was placed from the working tree of commit 6a060bf, with the tap
@@ -109,3 +114,11 @@ cause (the wires' patches lost in the check stage) is fixed since. r17b is
 ``make freeze`` at 867d633 in the same folder, then the views, the
 project's checks and one recording run; it ended SIGNOFF OPEN with two
 goals of the ECO open.
+
+Runs r18a and r18b (runs/r18_signoff.rst) are trials in a scratch folder
+from working trees: r18a on the RTL of release 1.2 with the scan enable
+constraints being written, whose figures are the flow's after the tree
+stage's repair, and r18b on the latency patch of f915a5e with older
+comments. r18 is make signoff from a clean checkout of f915a5e; its
+figures are the sign-off command's.
+
