@@ -52,8 +52,8 @@ the GDS, an abstract LEF with pins on M4 and M5 and supply pins on M9, the
 gate netlist with the scan chains stitched and a second one with physical
 cells, SPEF at SS, TT and FF, the SDC of each mode, and Liberty timing
 models at SS, TT and FF. The LEF and the three models under ``views/`` are
-those of r16a's database, which r16 reproduced byte for byte; r16's
-sign-off compared them with its own build.
+those of run r18 (release 1.3), which its recording run compared with the
+build of its ``make signoff``. Release 1.1's are in the history at its tag.
 
 3 Figures of run r16
 ====================
