@@ -183,12 +183,11 @@ The following limitations are known.
   of its tap by the cut symbol's last bin. The miss is in signoff/pending.
 * While the framing run fails, the sign-off command does not measure
   coverage or mutants, and its gate-level runs fail on the same bins.
-* The sign-off command's ``rtl`` check fails: it finds the next states of
-  808 registers of the history reader, and 19 SRAM address and
-  write-enable inputs, different from the RTL's, while the final netlist
-  is proved equal to the synthesised one and every bench run gives the
-  same outputs on the RTL and on both netlists. Its cause is not found yet
-  (run record r18, section 5).
+* The sign-off command's ``rtl`` check fails on 808 registers of the
+  history reader. Synthesis merged ``fetch_bin[1]`` into ``fetch_bin[0]``,
+  two bits that are 0 in every state reachable from reset, so the netlist
+  differs from the RTL only from other start states (run record r18,
+  section 5).
 * The project's models check fails on ``tx_tready``, whose model tables
   start at 11.52 fF, above the specification's 5 fF load (integration
   notes, section 7.4).

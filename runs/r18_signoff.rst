@@ -165,8 +165,23 @@ checks passing; its failures were:
   19 SRAM address and write-enable inputs, differ from the RTL's, while
   ``equiv`` proves the final netlist equal to the synthesised one and all
   twelve bench runs give the same outputs on the RTL and both netlists.
-  All the registers named lie in the logic that the latency patch changed
-  (the flush of the history queue). Its cause is not found yet.
+  All the registers named lie downstream of the history reader's
+  ``fetch_bin``.
+
+Synthesis merged ``fetch_bin[1]`` into ``fetch_bin[0]``. That is right
+from reset, because ``fetch_bin`` only takes 0, 12 and sums with 12, so
+both bits stay 0, but from a start state where the two RTL bits differ the
+netlist's next state differs: with ``fetch_bin`` at 1 against a length of
+2 the netlist advances the symbol and the RTL does not, and everything
+that ``fetch_bin`` feeds follows. With ``fetch_bin[1]`` tied to
+``fetch_bin[0]``, a Yosys SAT proof of the history reader's next states,
+outputs and SRAM inputs (RTL read with ``read_slang`` against the module
+of the synthesised netlist) found no difference, and a second proof found
+``fetch_bin[1:0]`` at 0 in every state reachable from reset. Those proofs
+were run outside the repository. Dropping the two constant bits from the
+RTL would remove the merge, at the cost of a new layout. With this cause
+as a row of signoff/pending, ``signoff run --only rtl`` on r18's database
+ended SIGNOFF PARTIAL with ``rtl`` open.
 
 Open under signoff/pending were ``bench`` (the framing run), and
 ``coverage``, ``mutants`` and ``gatesim``, which fail or are not measured
