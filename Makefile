@@ -38,7 +38,7 @@ ORFS = $(MAKE) --no-print-directory -C $(WORK_HOME) --file=$(FLOW_HOME)/Makefile
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
 # ---------------------------------------------------------------- stage inputs
-SYNTH_INPUTS     = design.json $(MARAPI_RTL) $(wildcard constraints/*.sdc)
+SYNTH_INPUTS     = design.json $(MARAPI_RTL) constraints/marapi_ec_func.sdc
 FLOORPLAN_INPUTS = flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/macro_tracks.tcl flow/scan_swap.tcl \
                    flow/pdn.tcl flow/pdn_check.tcl
 PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_check.tcl
