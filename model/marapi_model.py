@@ -105,6 +105,8 @@ class EchoCanceller:
         self.rx_bin = 0
         self.symbols = 0
         self.pending_clear = False
+        self.adapted = False
+        self.cleared = False
         self.status = (self.status & ~CORE_STATUS) | CORE_RESET
 
         # FREEZE is a register, but it goes with the taps that it held
@@ -178,7 +180,13 @@ class EchoCanceller:
 
     # ------------------------------------------------------------ receive stream
     def receive(self, data, user):
-        """One receive transfer; returns the output word."""
+        """One receive transfer; returns the output word.
+
+        Afterwards adapted tells whether the bin updated its taps, and cleared whether its start beat
+        took a tap clear.
+        """
+        self.adapted = False
+        self.cleared = False
         if user & 1:
             self.rx_framed = True
             self.rx_bin = 0
@@ -210,10 +218,12 @@ class EchoCanceller:
         error = cancel(unpack(data, 16, 16), taps, references)
         if train:
             self.weights[k] = [adapt(w, error, x, step) for w, x in zip(taps, references)]
+            self.adapted = True
         return pack(*error, 16, 16)
 
     def clear(self, symbol):
         self.pending_clear = False
+        self.cleared = True
         self.weights = [[(0, 0)] * self.taps for _ in range(MAX_BINS)]
         for number, slot in self.history.items():
             if number < symbol:

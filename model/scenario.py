@@ -444,7 +444,8 @@ class Scenario:
     # ------------------------------------------------------------ evaluation
     def evaluate(self, variant):
         block = model.EchoCanceller(self.taps)
-        outputs, reads = {}, {}
+        outputs, reads, adapts = {}, {}, {}
+        adapting = {}
 
         def run(entry):
             kind = entry[0]
@@ -454,6 +455,14 @@ class Scenario:
                         run(inner)
             elif kind == "rx":
                 outputs[entry[1]] = block.receive(entry[2], entry[3])
+
+                # A tap clear drops the write-backs of the symbol before the one that takes it
+                if block.cleared:
+                    for index in adapting.pop(block.rx_symbol - 1, ()):
+                        adapts[index] = False
+                adapts[entry[1]] = block.adapted
+                if block.adapted:
+                    adapting.setdefault(block.rx_symbol, []).append(entry[1])
             elif kind == "tx":
                 block.transmit(entry[2], entry[3])
             elif kind == "write":
@@ -467,6 +476,7 @@ class Scenario:
             elif kind == "reset":
                 if entry[1]:
                     block.reset_core()
+                    adapting.clear()
                 if entry[2]:
                     block.reset_registers()
             else:
@@ -474,13 +484,17 @@ class Scenario:
 
         for entry in self.program:
             run(entry)
-        return outputs, reads, block
+        return outputs, reads, block, adapts
 
     def resolve(self):
-        base_out, base_reads, self.final = self.evaluate({})
+        base_out, base_reads, self.final, adapts = self.evaluate({})
         alternatives = {}
         for group in range(1, self.groups + 1):
-            outputs, reads, _ = self.evaluate({group: 1})
+            outputs, reads, _, other_adapts = self.evaluate({group: 1})
+
+            # A bin adapts when it does in any outcome, because a set flag can only widen the wait exception
+            for index, adapted in other_adapts.items():
+                adapts[index] = adapts.get(index, False) or adapted
             for key, table, base in (("rx", outputs, base_out), ("act", reads, base_reads)):
                 for index, value in table.items():
                     if value != base.get(index):
@@ -488,6 +502,7 @@ class Scenario:
                         alternatives[(key, index)] = (group, value)
         for index, record in enumerate(self.rx):
             record["expect"] = base_out[index]
+            record["adapt"] = int(adapts[index])
             record["group"], record["alt"] = alternatives.get(("rx", index), (0, base_out[index]))
         for index, record in enumerate(self.actions[1:], 1):
             if record["kind"] == KIND_READ:
@@ -535,7 +550,8 @@ class Scenario:
         rx = []
         for record in self.rx:
             fields = [record["data"] & 0xFFFF, record["data"] >> 16, record["expect"] & 0xFFFF, record["expect"] >> 16,
-                      record["alt"] & 0xFFFF, record["alt"] >> 16, record["user"] | (record["group"] << 8),
+                      record["alt"] & 0xFFFF, record["alt"] >> 16,
+                      record["user"] | (record["adapt"] << 2) | (record["group"] << 8),
                       *self.gate_fields(record["gates"])]
             rx.append(pack_fields(fields))
         tx = []

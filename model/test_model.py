@@ -10,6 +10,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import marapi_model as model
 from marapi_model import CONTROL, STEP, NBINS, TAP_CLEAR, TAP_INDEX, TAP_DATA, STATUS, SYMBOLS
+from scenario import Scenario
 
 
 def rx(real, imag):
@@ -110,6 +111,38 @@ class Framing(unittest.TestCase):
         block.write(STEP, 3)
         block.write(NBINS, 4000)
         self.assertEqual((block.read(STEP), block.read(NBINS)), (8, 1920))
+
+    def test_bins_that_adapt(self):
+        block = self.block()
+        block.receive(rx(5, 5), 3)
+        self.assertFalse(block.adapted)
+        for k in range(24):
+            block.transmit(tx(100, 0), k == 0)
+        flags = []
+        for k in range(26):
+            block.receive(rx(900, 0), 3 if k == 0 else 0)
+            flags.append(block.adapted)
+        self.assertEqual(flags, [True] * 24 + [False] * 2)
+        block.receive(rx(900, 0), 1)
+        self.assertFalse(block.adapted)
+        for control in (0, 3):
+            block.write(CONTROL, control)
+            block.receive(rx(900, 0), 3)
+            self.assertFalse(block.adapted)
+
+    def test_clear_drops_the_symbol_before(self):
+        s = Scenario("flags")
+        s.write(NBINS, 24)
+        s.write(CONTROL, 1)
+        lengths = (5, 24, 24)
+        for number, length in enumerate(lengths):
+            if number == 2:
+                s.write(TAP_CLEAR, 1)
+            s.tx_symbol([tx(100, 0)] * 24)
+            s.rx_symbol([rx(900, 0)] * length, train=1)
+        s.resolve()
+        flags = [record["adapt"] for record in s.rx]
+        self.assertEqual(flags, [1] * 5 + [0] * 24 + [1] * 24)
 
 
 class Freeze(unittest.TestCase):
