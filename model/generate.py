@@ -13,8 +13,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import marapi_model as model
 from marapi_model import CONTROL, STEP, NBINS, TAP_CLEAR, TAP_INDEX, TAP_DATA, STATUS, SYMBOLS, ID
 from marapi_model import TAP_TIMEOUT, CORE_RESET
-from scenario import Scenario, GATE_RX, GATE_TX, KIND_READ, KIND_WRITE
-from scenario import FIGURE_WORKLOAD, FIGURE_STALL, FLAG_HOLD_READY
+from scenario import Scenario, GATE_RX, GATE_TX, GATE_OUT, GATE_DELAY, KIND_READ, KIND_WRITE
+from scenario import FIGURE_WORKLOAD, FIGURE_STALL, FIGURE_SYMBOLS, FLAG_HOLD_READY
 
 COMMAND = "python3 model/generate.py"
 
@@ -26,6 +26,10 @@ READY_HIGH, READY_PULSES, READY_STALLS, READY_MIXED = range(4)
 # releases between them found a second answer, as a timeout, in the idle cycle after the access, which
 # commit 3339f4a removed.
 RELEASES = [4093, 4094, 4095, 4096, 4097]
+
+# A bin transferred fewer than this many cycles after a tap update that it depends on may wait for
+# that update. The bench's WAIT_WINDOW must have the same value.
+WAIT_WINDOW = 16
 
 
 # ---------------------------------------------------------------- signals
@@ -99,6 +103,25 @@ def symbol_chain(scenario, signals, nbins, plan):
             following = scenario.tx_symbol(signals.transmit(nbins))
         current = following
     scenario.rx_symbol(signals.receive(nbins), train=1, gates={GATE_TX: current + nbins})
+
+
+def cut_pair(scenario, signals, bins, second, start, nbins=48):
+    """A train symbol cut short at a number of bins, then a full train symbol, on planned cycles.
+
+    Cycles count from the first start beat, which waits until its transmit symbol is complete and
+    every earlier bin has left the block. Bins 1 to bins - 1 follow one each cycle from cycle second,
+    and the next start beat comes at cycle start. The full symbol and that wait keep one pair from
+    reaching into the next. A tap clear is not used between pairs, because it would zero the words
+    that the pair reads and drop the write-backs that it waits for.
+    """
+    first = scenario.tx_symbol(signals.transmit(nbins))
+    words = signals.receive(bins)
+    scenario.rx_symbol(words[:1], train=1, gates={GATE_TX: first + nbins, GATE_OUT: len(scenario.rx)})
+    scenario.tx_symbol(signals.transmit(nbins))
+    for position in range(1, bins):
+        scenario.rx_symbol(words[position:position + 1], start=False,
+                           gates={GATE_DELAY: second if position == 1 else 1})
+    scenario.rx_symbol(signals.receive(nbins), train=1, gates={GATE_DELAY: start - (second + bins - 2)})
 
 
 # ---------------------------------------------------------------- workload
@@ -836,6 +859,37 @@ def stress():
     return s
 
 
+# ---------------------------------------------------------------- cut symbols
+def cut_wait():
+    """Train symbols cut short, each followed by a full train symbol, over the spacing of their bins."""
+    s = Scenario("cut_wait", seed=121, figures=FIGURE_SYMBOLS)
+    signals = Signals(random.Random(1210))
+    nbins = 48
+    setup(s, 9, nbins)
+    first = s.tx_symbol(signals.transmit(nbins))
+    s.rx_symbol(signals.receive(nbins), train=1, gates={GATE_TX: first + nbins})
+
+    # Cut at 2 bins with bin 1 at cycle 39, at 12 bins from cycle 38 to 48, and at 38 bins from cycle 0
+    cut_pair(s, signals, 2, 39, 49)
+    cut_pair(s, signals, 12, 38, 49)
+    cut_pair(s, signals, 38, 1, 49)
+
+    # Boundary from WAIT_WINDOW: the start bin of the next symbol is just inside, then just outside
+    for gap in (WAIT_WINDOW - 2, WAIT_WINDOW - 1):
+        start = max(49, 2 + gap)
+        cut_pair(s, signals, 2, start - gap - 1, start)
+
+    # The last bin of the cut symbol ends gap idle cycles before the next start beat
+    for bins in (2, 4, 6, 8, 9, 10, 12, 15, 16, 19, 38):
+        for gap in range(14):
+            start = max(49, bins + gap)
+            cut_pair(s, signals, bins, start - gap - bins + 1, start)
+    s.read_taps([0, 1, 2, 47])
+    s.read(SYMBOLS)
+    check_status(s)
+    return s
+
+
 SCENARIOS = {
     "workload": workload,
     "stall_pulse": lambda: stalls("stall_pulse", 71, READY_PULSES, 96, 10, 6),
@@ -849,6 +903,7 @@ SCENARIOS = {
     "reset_min_alone": lambda: reset_minimum("reset_min_alone", 81, ("core", "config")),
     "reset_min_both": lambda: reset_minimum("reset_min_both", 82, ("both", "staggered")),
     "stress": stress,
+    "cut_wait": cut_wait,
 }
 
 
