@@ -27,9 +27,9 @@ READY_HIGH, READY_PULSES, READY_STALLS, READY_MIXED = range(4)
 # commit 3339f4a removed.
 RELEASES = [4093, 4094, 4095, 4096, 4097]
 
-# A bin transferred fewer than this many cycles after a tap update that it depends on may wait for
-# that update. The bench's WAIT_WINDOW must have the same value.
-WAIT_WINDOW = 16
+# A bin that waits for a tap update leaves at most this many cycles after the adapting bin. The
+# bench's WAIT_AFTER must have the same value.
+WAIT_AFTER = 12
 
 
 # ---------------------------------------------------------------- signals
@@ -874,10 +874,12 @@ def cut_wait():
     cut_pair(s, signals, 12, 38, 49)
     cut_pair(s, signals, 38, 1, 49)
 
-    # Boundary from WAIT_WINDOW: the start bin of the next symbol is just inside, then just outside
-    for gap in (WAIT_WINDOW - 2, WAIT_WINDOW - 1):
-        start = max(49, 2 + gap)
-        cut_pair(s, signals, 2, start - gap - 1, start)
+    # Boundary of the wait exception: bin 1 of the cut symbol leaves 6 cycles after its transfer, so
+    # the next start bin must leave by 9 cycles after its own transfer, then by 8
+    for margin in (9, 8):
+        distance = WAIT_AFTER + 6 - margin
+        start = max(49, distance + 1)
+        cut_pair(s, signals, 2, start - distance, start)
 
     # The last bin of the cut symbol ends gap idle cycles before the next start beat
     for bins in (2, 4, 6, 8, 9, 10, 12, 15, 16, 19, 38):

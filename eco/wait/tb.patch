@@ -26,12 +26,11 @@
  
    localparam int READY_HIGH   = 0;
    localparam int READY_PULSES = 1;
-@@ -45,11 +47,14 @@
+@@ -45,11 +47,13 @@
    // Limits
    localparam int RATE_MIN      = 1000;
    localparam int LATENCY_LIMIT = 8;
-+  localparam int WAIT_WINDOW   = 16;
-+  localparam int WAIT_LIMIT    = 16;
++  localparam int WAIT_AFTER    = 12;
  
    localparam int NBINS_ADDRESS = 'h003;
    localparam int NBINS_MIN     = 24;
@@ -41,11 +40,12 @@
  
    logic [159:0] rx_vector  [0:RX_DEPTH-1];
    logic [79:0]  tx_vector  [0:TX_DEPTH-1];
-@@ -160,6 +165,7 @@
+@@ -160,6 +164,8 @@
    longint      rx_cycle [0:RX_DEPTH-1];
    bit          rx_tx_done [0:RX_DEPTH-1];
    int          rx_symbol [0:RX_DEPTH-1];
-+  bit          rx_waits [0:RX_DEPTH-1];
++  int          rx_depends [0:RX_DEPTH-1];
++  longint      out_cycle [0:RX_DEPTH-1];
  
    // Last acknowledged NBINS, 1920 from a configuration reset on. Until the reload the core may still
    // hold a smaller value, which can only make a transmit symbol count as complete later.
@@ -69,13 +69,14 @@
      endcase
    endfunction
  
-@@ -359,6 +366,23 @@
+@@ -359,6 +366,24 @@
    int          tx_starts;
    int          tx_symbol_beats;
    int          rx_numbered;
 +  int          rx_bin;
-+  longint      wait_from;
-+  longint      word_cycle [0:WORD_DEPTH-1];
++  longint      wait_end;
++  int          wait_source;
++  int          word_bin [0:WORD_DEPTH-1];
 +  int          word_symbol [0:WORD_DEPTH-1];
 +  int          wait_bins;
 +  int          wait_max;
@@ -93,7 +94,7 @@
  
    initial begin
      core_random = 32'h9E3779B9 ^ (run_seed() * 32'h01000193);
-@@ -393,6 +417,15 @@
+@@ -393,6 +418,15 @@
      tx_starts = 0;
      tx_symbol_beats = 0;
      rx_numbered = 0;
@@ -109,7 +110,7 @@
      core_cycle = 0;
      core_sample_time = 0.0;
      core_sample_period = period_ns;
-@@ -454,6 +487,53 @@
+@@ -454,6 +488,55 @@
      endcase
    endfunction
  
@@ -117,37 +118,39 @@
 +  // Wait exception of the latency limit
 +  // --------------------------------------------------------------------------
 +
-+  // After a train symbol cut short, a bin can read a tap word that a bin of the cut symbol is still
-+  // adapting, and must then wait for that update. The rule:
-+  //   - every receive bin that its vector record marks as adapting is stored against its tap word,
-+  //     with its transfer cycle and symbol;
-+  //   - a bin of symbol n in word w depends on the stored bin of word w if that bin is of an
-+  //     earlier symbol than n, and its dependency cycle is then that bin's transfer cycle;
-+  //   - D is the latest dependency cycle of this bin and of every receive bin before it, across
-+  //     symbols, because the bins after a waiting bin queue behind it;
-+  //   - a bin transferred at cycle t with t - D < WAIT_WINDOW is inside the exception and is held
-+  //     to WAIT_LIMIT, every other bin to LATENCY_LIMIT.
-+  // The generator places its boundary case from WAIT_WINDOW, so both must have the same value.
++  // After a train symbol cut short, a bin can read a tap word that an earlier symbol is still
++  // adapting. It then waits for that update and leaves at most WAIT_AFTER cycles after the
++  // adapting bin has left. Each receive bin depends on the latest bin marked as adapting its tap
++  // word, when that bin is of an earlier symbol. wait_end is the latest output cycle of such a
++  // bin plus WAIT_AFTER, taken over this bin and every receive bin before it, because the bins
++  // behind a waiting bin queue up. A bin transferred at cycle t is inside the exception when
++  // wait_end > t + LATENCY_LIMIT and must then leave by wait_end. Every other bin is held to
++  // LATENCY_LIMIT. The generator places its boundary case from WAIT_AFTER, so both carry the
++  // same value.
 +
 +  // No bin is inside the exception until a dependency is found
 +  function automatic void forget_words();
-+    wait_from = -longint'(WAIT_WINDOW);
++    wait_end = 0;
++    wait_source = -1;
 +    for (int word = 0; word < WORD_DEPTH; word++)
 +      word_symbol[word] = -1;
 +  endfunction
 +
-+  function automatic bit receive_waits(bit adapts);
++  // Receive record that the bin just transferred waits for, or -1
++  function automatic int receive_depends(bit adapts);
 +    int word;
++    int depends;
 +    word = taps > 0 ? rx_bin / (256 / (28 * taps)) : 0;
++    depends = -1;
 +    if (symbol_number >= 0 && rx_bin < NBINS_RESET && word < WORD_DEPTH) begin
-+      if (word_symbol[word] >= 0 && word_symbol[word] < symbol_number && word_cycle[word] > wait_from)
-+        wait_from = word_cycle[word];
++      if (word_symbol[word] >= 0 && word_symbol[word] < symbol_number)
++        depends = word_bin[word];
 +      if (adapts) begin
-+        word_cycle[word] = core_cycle;
++        word_bin[word] = rx_index - 1;
 +        word_symbol[word] = symbol_number;
 +      end
 +    end
-+    return core_cycle - wait_from < longint'(WAIT_WINDOW);
++    return depends;
 +  endfunction
 +
 +  // A record held by GATE_DELAY must be transferred exactly that many cycles after the receive
@@ -163,7 +166,7 @@
    task automatic core_step();
      bit ready;
      bit out_fire;
-@@ -485,6 +565,7 @@
+@@ -485,6 +568,7 @@
          rx_numbered = 0;
          symbol_tx_done = 1'b0;
          symbol_number = -1;
@@ -171,7 +174,7 @@
        end
        // Offer beats, which must not be taken
        rx_busy = 1'b0;
-@@ -549,6 +630,7 @@
+@@ -549,6 +633,7 @@
        rx_index++;
        rx_busy = 1'b0;
        last_progress = core_cycle;
@@ -179,7 +182,7 @@
      end
  
      // Transmit stream
-@@ -595,9 +677,12 @@
+@@ -595,9 +680,12 @@
          symbol_number = tx_starts > 0 ? rx_numbered : -1;
          symbol_tx_done = symbol_number >= 0 && symbol_number < tx_starts && symbol_number < SYMBOL_DEPTH &&
                           tx_complete[symbol_number] >= 0 && tx_complete[symbol_number] < core_cycle;
@@ -189,11 +192,11 @@
 +        rx_bin++;
        rx_tx_done[rx_index - 1] = symbol_tx_done;
        rx_symbol[rx_index - 1] = symbol_number;
-+      rx_waits[rx_index - 1] = receive_waits(rx_vector[rx_index - 1][98]);
++      rx_depends[rx_index - 1] = receive_depends(rx_vector[rx_index - 1][98]);
      end
      if (rx_fire && rx_tuser[0] && tx_starts > 0)
        rx_numbered++;
-@@ -636,6 +721,9 @@
+@@ -636,6 +724,9 @@
    task automatic check_output();
      logic [159:0] record;
      int latency;
@@ -203,22 +206,27 @@
      if (out_index >= rx_count) begin
        fail($sformatf("extra output %h/%b", out_tdata, out_tuser));
        return;
-@@ -654,21 +742,49 @@
+@@ -654,21 +745,54 @@
      // transfer to its output transfer, and its transmit symbol (the one with its symbol number) was
      // complete at an earlier edge than its receive start beat. A transmit symbol is complete once
      // NBINS of its beats have been transferred, NBINS as known at its start beat, or once the next
 -    // transmit start beat has been transferred.
-+    // transmit start beat has been transferred. The limit is WAIT_LIMIT inside the wait exception.
++    // transmit start beat has been transferred. Inside the wait exception the bin must leave by wait_end.
 +    if (out_tuser[0]) begin
 +      show_symbol();
 +      shown_number = rx_symbol[out_index];
 +      shown_start = rx_cycle[out_index];
 +    end
      latency = int'(core_cycle - rx_cycle[out_index]);
-+    waits = rx_waits[out_index];
-+    limit = waits ? WAIT_LIMIT : LATENCY_LIMIT;
++    out_cycle[out_index] = core_cycle;
++    if (rx_depends[out_index] >= 0 && out_cycle[rx_depends[out_index]] + longint'(WAIT_AFTER) > wait_end) begin
++      wait_end = out_cycle[rx_depends[out_index]] + longint'(WAIT_AFTER);
++      wait_source = rx_depends[out_index];
++    end
++    waits = wait_end > rx_cycle[out_index] + longint'(LATENCY_LIMIT);
++    limit = waits ? int'(wait_end - rx_cycle[out_index]) : LATENCY_LIMIT;
 +    if (waits)
-+      exception = "inside the wait exception";
++      exception = $sformatf("inside the wait exception after output %0d", wait_source);
 +    else
 +      exception = "outside the wait exception";
      if (rx_tx_done[out_index] && ready_low_cycle < rx_cycle[out_index]) begin
@@ -263,7 +271,7 @@
      if (out_tuser[0]) begin
        close_symbol();
        symbol_first = core_cycle;
-@@ -693,6 +809,21 @@
+@@ -693,6 +817,21 @@
      symbol_bins = 0;
    endfunction
  
@@ -285,7 +293,7 @@
    // ==========================================================================
    // Register port side: actions and resets
    // ==========================================================================
-@@ -940,6 +1071,7 @@
+@@ -940,6 +1079,7 @@
        return;
      finished = 1'b1;
      close_symbol();
@@ -293,7 +301,7 @@
      if (figures[0] && symbols_measured == 0)
        fail("workload run measured no symbol");
      first_outcome = 0;
-@@ -952,13 +1084,15 @@
+@@ -952,13 +1092,15 @@
        fail("no output bin was held to the latency limit");
      else
        $display("FIGURE latency_cycles %0d", latency_max);
