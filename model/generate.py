@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import itertools
 import pathlib
 import random
 import sys
@@ -122,6 +123,30 @@ def cut_pair(scenario, signals, bins, second, start, nbins=48):
         scenario.rx_symbol(words[position:position + 1], start=False,
                            gates={GATE_DELAY: second if position == 1 else 1})
     scenario.rx_symbol(signals.receive(nbins), train=1, gates={GATE_DELAY: start - (second + bins - 2)})
+
+
+def cut_chain(scenario, signals, bins, gaps, nbins=48):
+    """A train symbol cut short, a train symbol of one bin and a full train symbol, on planned cycles.
+
+    The cut symbol is placed as in cut_pair, with gaps[0] idle cycles before the next start beat at
+    cycle 49, and the full symbol starts gaps[1] idle cycles after the one-bin symbol. The transmit
+    symbols of the last two are one beat long, each closed by the next start beat, so that both are
+    complete in time. A transmit symbol of nbins beats could only be taken once the one-bin symbol
+    has started.
+    """
+    first = scenario.tx_symbol(signals.transmit(nbins))
+    words = signals.receive(bins)
+    scenario.rx_symbol(words[:1], train=1, gates={GATE_TX: first + nbins, GATE_OUT: len(scenario.rx)})
+    scenario.tx_symbol(signals.transmit(1))
+    single = signals.receive(1)
+    scenario.tx_symbol(signals.transmit(1))
+    full = signals.receive(nbins)
+    second = 49 - gaps[0] - bins + 1
+    for position in range(1, bins):
+        scenario.rx_symbol(words[position:position + 1], start=False,
+                           gates={GATE_DELAY: second if position == 1 else 1})
+    scenario.rx_symbol(single, train=1, gates={GATE_DELAY: gaps[0] + 1})
+    scenario.rx_symbol(full, train=1, gates={GATE_DELAY: gaps[1] + 1})
 
 
 # ---------------------------------------------------------------- workload
@@ -404,7 +429,8 @@ def host_access():
 # ---------------------------------------------------------------- framing
 def framing():
     """Unframed beats, transmit ahead and late, short and long symbols, partial last words, cut symbols."""
-    s = Scenario("framing", seed=41, rx_density=210, tx_density=220, ready_mode=READY_PULSES)
+    s = Scenario("framing", seed=41, rx_density=210, tx_density=220, ready_mode=READY_PULSES,
+                 figures=FIGURE_SYMBOLS)
     rng = random.Random(410)
     signals = Signals(rng)
     nbins = 100
@@ -472,6 +498,41 @@ def framing():
             (19, 0, False), (1, 1, False), (5, 1, True), (12, 1, True), (12, 1, False), (2, 1, True)]
     symbol_chain(s, signals, nbins, plan)
     s.read_taps([0, 11, 18, 19, 25])
+    s.read(SYMBOLS)
+    check_status(s)
+
+    # Train symbols cut short on exact cycles, at full input rate with out_tready high. Every pair or
+    # chain starts once its transmit symbol is complete and every earlier bin has left the block.
+    nbins = 48
+    setup(s, 9, nbins)
+    first = s.tx_symbol(signals.transmit(nbins))
+    s.rx_symbol(signals.receive(nbins), train=1, gates={GATE_TX: first + nbins})
+
+    # Cut at 2 bins with bin 1 at cycle 39, at 12 bins from cycle 38 to 48, and at 38 bins from cycle 0
+    cut_pair(s, signals, 2, 39, 49)
+    cut_pair(s, signals, 12, 38, 49)
+    cut_pair(s, signals, 38, 1, 49)
+
+    # Boundary of the wait exception: bin 1 of the cut symbol leaves 6 cycles after its transfer, so
+    # the next start bin must leave by 9 cycles after its own transfer, then by 8
+    for margin in (9, 8):
+        distance = WAIT_AFTER + 6 - margin
+        start = max(49, distance + 1)
+        cut_pair(s, signals, 2, start - distance, start)
+
+    # Chains of three symbols. After a cut at 20 bins the start bin of the one-bin symbol flushes the
+    # queues, and after a cut at 2 bins it waits itself. The full symbol then reads the taps that the
+    # one-bin symbol adapts. Each of the two gaps takes 0 to 4 idle cycles.
+    for bins in (20, 2):
+        for gaps in itertools.product(range(5), repeat=2):
+            cut_chain(s, signals, bins, gaps)
+
+    # The last bin of the cut symbol ends gap idle cycles before the next start beat
+    for bins in (2, 4, 6, 8, 9, 10, 12, 15, 16, 19, 38):
+        for gap in range(14):
+            start = max(49, bins + gap)
+            cut_pair(s, signals, bins, start - gap - bins + 1, start)
+    s.read_taps([0, 1, 2, 47])
     s.read(SYMBOLS)
     check_status(s)
     return s
@@ -859,39 +920,6 @@ def stress():
     return s
 
 
-# ---------------------------------------------------------------- cut symbols
-def cut_wait():
-    """Train symbols cut short, each followed by a full train symbol, over the spacing of their bins."""
-    s = Scenario("cut_wait", seed=121, figures=FIGURE_SYMBOLS)
-    signals = Signals(random.Random(1210))
-    nbins = 48
-    setup(s, 9, nbins)
-    first = s.tx_symbol(signals.transmit(nbins))
-    s.rx_symbol(signals.receive(nbins), train=1, gates={GATE_TX: first + nbins})
-
-    # Cut at 2 bins with bin 1 at cycle 39, at 12 bins from cycle 38 to 48, and at 38 bins from cycle 0
-    cut_pair(s, signals, 2, 39, 49)
-    cut_pair(s, signals, 12, 38, 49)
-    cut_pair(s, signals, 38, 1, 49)
-
-    # Boundary of the wait exception: bin 1 of the cut symbol leaves 6 cycles after its transfer, so
-    # the next start bin must leave by 9 cycles after its own transfer, then by 8
-    for margin in (9, 8):
-        distance = WAIT_AFTER + 6 - margin
-        start = max(49, distance + 1)
-        cut_pair(s, signals, 2, start - distance, start)
-
-    # The last bin of the cut symbol ends gap idle cycles before the next start beat
-    for bins in (2, 4, 6, 8, 9, 10, 12, 15, 16, 19, 38):
-        for gap in range(14):
-            start = max(49, bins + gap)
-            cut_pair(s, signals, bins, start - gap - bins + 1, start)
-    s.read_taps([0, 1, 2, 47])
-    s.read(SYMBOLS)
-    check_status(s)
-    return s
-
-
 SCENARIOS = {
     "workload": workload,
     "stall_pulse": lambda: stalls("stall_pulse", 71, READY_PULSES, 96, 10, 6),
@@ -905,7 +933,6 @@ SCENARIOS = {
     "reset_min_alone": lambda: reset_minimum("reset_min_alone", 81, ("core", "config")),
     "reset_min_both": lambda: reset_minimum("reset_min_both", 82, ("both", "staggered")),
     "stress": stress,
-    "cut_wait": cut_wait,
 }
 
 

@@ -1,7 +1,11 @@
 --- a/tb/marapi_ec_tb.sv
 +++ b/tb/marapi_ec_tb.sv
-@@ -14,11 +14,12 @@
-   localparam int TX_DEPTH  = 16384;
+@@ -11,14 +11,15 @@
+   // ==========================================================================
+ 
+   localparam int RX_DEPTH  = 16384;
+-  localparam int TX_DEPTH  = 16384;
++  localparam int TX_DEPTH  = 32768;
    localparam int ACT_DEPTH = 2048;
  
 -  localparam int GATE_NONE = 0;
