@@ -59,12 +59,32 @@ later transmit bin therefore delays the receive bins of its 12-bin word.
 When a symbol follows the previous one without a gap and NBINS mod 12 is 1
 or 2, ``rx_tready`` can be low for up to 6 cycles before its start beat.
 The limit of edge 8 also holds after a receive symbol that ends before
-NBINS bins, except after a train symbol cut short at 2 to 8 bins whose last
-bin is followed at once by the next start beat. The bins of the next symbol
-in the tap word that this last bin is still adapting wait for its update, and
-the bins after them follow in order. Such bins left up to 16 cycles after their
-receive transfer in the cases measured (cut at 2 or 3 bins: 16, at 4 or 5:
-13, at 6: 11, at 7 or 8: 10), which misses the latency limit.
+NBINS bins, except where a bin waits for a tap update. Adaptation is
+bit-exact, so a bin that reads a tap word which a bin of an earlier train
+symbol is still adapting waits until that update has left the updater. It
+then leaves at most 12 cycles after the output transfer of the adapting bin,
+and the bins after it follow in order. The limit of edge 8 is exceeded only
+when such an adapting bin is among the last bins of a train symbol cut short
+and a bin of the next symbol in the same tap word follows it within 9
+cycles. A full symbol of NBINS bins (at least 24) is never followed that
+closely. The following table gives the largest latencies that the
+testbench's framing run measures with ``out_tready`` high.
+
+================================================ ===================
+Arrangement                                      Largest latency
+================================================ ===================
+Train symbol cut at 2 bins after a full symbol,  16
+next start beat at once
+The same with d cycles (2 to 9) from the         18 - d
+adapting bin's transfer to the waiting bin's
+Train symbol cut at 1 bin whose start bin        18
+flushed the queues, next start beat at once
+Train symbols of 2 bins and 1 bin, then a full   26
+symbol, back to back
+================================================ ===================
+
+Every other bin leaves at edge 8 at the latest. The wait misses the latency
+limit of the requirements, and stands as a known limitation.
 
 2 Register port
 ===============

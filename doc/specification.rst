@@ -232,10 +232,12 @@ that wants it:
 3. a filter read (prefetch);
 4. the read cycle of a host access.
 
-A write-back that is alone in its queue gives way to a filter read of its
-macro: a full write always, and a read-modify-write only to the read of word
-0 at a flush (section 5.6). A read-modify-write holds filter reads off its
-macro from its read to its write, so no filter read can fall between them.
+A full write-back that is alone in its queue gives way to a filter read of
+its macro. The read of word 0 that a waiting start-of-symbol bin needs goes
+ahead of every write-back (section 5.6), and takes the macro even from a
+read-modify-write that has already read: that write-back drops its read data
+and starts again. Otherwise a read-modify-write holds filter reads off its
+macro from its read to its write, so no filter read falls between them.
 
 5.3 Cleared words
 -----------------
@@ -297,17 +299,22 @@ words 0 and 1 of a symbol exist before its NBINS is known.
 When a numbered start-of-symbol bin is at the head of S0 and a queue holds
 another symbol, because the receive symbol before it ended early, that queue
 is flushed in the same cycle, its reads in flight are discarded, and word 0
-of the new symbol is read at once. The start bin takes lane 0 from the
-captured read data while its entry is still filling, so it leaves at edge 8
-at the latest.
+of the new symbol is read at once, ahead of any write-back of its macro
+(section 5.2). The start bin takes lane 0 from the captured read data, or
+from a write-back copied into the entry, while its entry is still filling,
+so it leaves at edge 8 at the latest.
 
-After a train symbol cut short, a tap word can be queued while trained bins
-of that symbol are still in the updater. Each later write-back of the word
-also writes its lanes into the queue entry, and S1 does not read the entry
-until no update of the word is left in the updater. A filter read waits only
-for write-backs that have left the updater and are not yet done. A bin that
-needs a tap which the cut symbol is still adapting therefore waits for that
-update (interface specification, section 1.4).
+A filter read never waits for a write-back. Write-backs of its word that have
+left the updater and are not yet done, including one that leaves in the cycle
+of the read, are copied from the write-back queue into the new entry in the
+next cycle. After a train symbol cut short, a tap word can also be queued
+while trained bins of that symbol are still in the updater. Each later
+write-back of the word then writes its lanes into the entry, and S1 does not
+read the entry until no update of the word is left in the updater. The
+updater closes the last word of a symbol cut short, with the lanes that it
+has, as soon as the next bin in S1 to U3 is a start-of-symbol bin. A bin that
+needs a tap which an earlier symbol is still adapting therefore waits for that
+update and for nothing else (interface specification, section 1.4).
 
 5.7 Tap clear
 -------------

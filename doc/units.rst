@@ -179,9 +179,9 @@ ungated clock that is high for one cycle per request (set at the edge with
 ``wb_data[255:0]`` (tap word layout of the specification, 5.2) and
 ``wb_epoch``. The scheduler has a queue of at least two write-backs and never
 refuses one. A full mask is a plain write. A partial mask is a
-read-modify-write. A word also closes with the lanes it has when a bin 0 is
-about to enter U4, or when no trained bin is left in S1 to U3, so a symbol cut
-short inside a word never leaves a write-back pending. A word interrupted by
+read-modify-write. A word also closes with the lanes it has when the next
+bin in S1 to U3 is a bin 0, or when no trained bin is left in S1 to U3, so a
+symbol cut short inside a word never leaves a write-back pending. A word interrupted by
 an input gap of about eight cycles or more is therefore written back as two
 partial requests. Lanes outside ``wb_mask`` carry stale data and are merged
 by the mask. A write-back whose epoch differs from the scheduler's
