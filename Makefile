@@ -45,7 +45,8 @@ PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_check.tcl
 CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_tree.tcl flow/scan_restitch.tcl flow/margins.tcl
 ROUTE_INPUTS     = constraints/marapi_ec_func.sdc flow/margins.tcl
 FINAL_INPUTS     = flow/final_pre.tcl
-ECO_INPUTS       = flow/eco.tcl flow/eco_skew.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/eco_hold.tcl flow/margins.tcl flow/final_pre.tcl
+ECO_INPUTS       = flow/eco.tcl flow/eco_skew.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/eco_hold.tcl flow/port_drivers.tcl \
+                   flow/margins.tcl flow/final_pre.tcl
 
 # Sections of flow/config.mk by their ruled titles, so that a stage reruns
 # only when its own settings change.

@@ -187,6 +187,52 @@ puts "eco repair margins: setup $::env(SETUP_SLACK_MARGIN) ps, hold $::env(HOLD_
 repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing_helper -hold
 repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# ---------------------------------------------------------------- output port drivers
+# After the last repair, so that no sizing undoes it. A buffer at an output
+# whose tables start above the port load becomes the strongest buffer of
+# its threshold voltage whose tables start at or below it. The hold
+# touch-up swaps threshold voltage only, which keeps the tables' loads.
+source [file join [file dirname [file normalize [info script]]] port_drivers.tcl]
+
+set resized 0
+foreach entry [marapi_port_drivers_over] {
+    lassign $entry port name first load
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set cell [lindex [get_lib_cells */$master] 0]
+    if {![get_property $cell is_buffer] || ![regexp {_ASAP7_75t_(\w+)$} $master -> vt]} {
+        error "eco: $port is driven by $name ($master), whose tables start above the port load, and is no buffer"
+    }
+
+    set best ""
+    foreach candidate [get_lib_cells */BUF*_ASAP7_75t_$vt] {
+        set candidate_name [$candidate name]
+        if {![get_property $candidate is_buffer] || [marapi_first_load $candidate] > $load} continue
+        set barred 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $candidate_name]} { set barred 1 }
+        }
+        if {$barred} continue
+        set output [get_lib_pins -of_objects $candidate -filter "direction == output"]
+        set resistance [get_property $output drive_resistance]
+        if {$best eq "" || $resistance < $best_resistance} {
+            set best $candidate
+            set best_resistance $resistance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no buffer of $vt for $port has tables that start at or below [expr {$load * 1e15}] fF"
+    }
+
+    set slack_before [get_property [get_ports $port] slack_max]
+    replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] [$best name]
+    puts [format "eco: %s driven by %s %s (tables from %.2f fF) now %s (%.2f fF), setup at the port %.1f to %.1f ps" \
+        $port $name $master [expr {$first * 1e15}] [$best name] [expr {[marapi_first_load $best] * 1e15}] \
+        $slack_before [get_property [get_ports $port] slack_max]]
+    incr resized
+}
+puts "eco: $resized output port drivers resized to the port load"
 marapi_eco_figures "after repair"
 
 # Only new and resized cells move in legalisation.

@@ -167,6 +167,15 @@ if {$phase eq "propose"} {
     close $file
     puts "eco_hold: $kept swaps kept, $taken_back taken back for setup"
     marapi_hold_figures "after"
+
+    # Output port drivers
+    source [file join [file dirname [file normalize [info script]]] port_drivers.tcl]
+    set over [marapi_port_drivers_over]
+    if {[llength $over]} {
+        error "eco_hold: output ports whose driver's tables start above the port load: $over"
+    }
+    puts "eco_hold: every output port driver's tables start at or below the port load"
+
     write_db [file join $results 5_route.odb]
     file copy -force [file join $results 5_5_eco_route.sdc] [file join $results 5_route.sdc]
 }
