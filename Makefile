@@ -171,8 +171,10 @@ signoff: $(FINAL)/6_final.gds
 outline: $(RESULTS)/1_synth.odb
 	python3 scripts/outline.py $(WORK_HOME)/reports/asap7/marapi_ec/base/synth_stat.txt
 
+# Starting utilisation is the synthesised netlist over the frozen core, as
+# for the outline and in own-checks, not the floorplan stage's sized one.
 check-floorplan: $(RESULTS)/3_place.odb
-	MARAPI_PLACED=$(RESULTS)/3_place.odb MARAPI_FLOORPLAN=$(RESULTS)/2_floorplan.odb \
+	MARAPI_PLACED=$(RESULTS)/3_place.odb MARAPI_SYNTH_REPORT=$(WORK_HOME)/reports/asap7/marapi_ec/base/synth_stat.txt \
 	MARAPI_CONFIG=flow/config.mk openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl
 
 early: $(RESULTS)/3_place.odb
