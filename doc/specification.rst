@@ -532,57 +532,81 @@ follow from sections 5.8 and 7 and from the interface specification.
 10.2 Mutant survivors
 ---------------------
 
-The mutant check of run r08, on the RTL at commit 4486d0d, caught 26 of 30
-mutants over all modules and 18 of 20 in control logic, and proved mutants
-10, 97 and 104 equivalent. On the RTL at commit 3339f4a, with the tests of
-10.1, the check caught 28 of 30 and 19 of 20, and again proved 10, 97 and
-104 equivalent. The change to ``host_abort`` moved the numbering of the
-draw, so the ``host_abort`` mutant that was 15 on the frozen RTL is 20 now,
-and 15 is the former 16. The next table lists, in the present numbering,
-every mutant that survived either check. For each it gives the run that now
-catches it, or the reason why it is equivalent. The command's bounded proof
-of 15, 28 and 101 ends undecided after 8 cycles without a difference.
+The mutant check on the present RTL catches 28 of 30 mutants over all modules
+and 17 of 20 in control logic, and proves mutants 10 and 98 equivalent itself.
+Earlier draws were made on older RTL and numbered their mutants differently,
+so their survivors are not carried over.
+
+The five survivors of the present draw are equivalent, because the change
+cannot reach an output from reset. Each reason rests on invariants that the
+unbounded proofs of ``tests/invariants/run.sh`` (SymbiYosys) establish on the
+RTL. In these proofs ``scan_en`` is low, each clock gate acts as the enable of
+the flip-flops that it clocks, and the clk_cfg registers and the SRAM read
+data are free inputs. A proof of one unit alone also leaves the unit's inputs
+free, apart from the assumption that the table names. NBINS is taken between
+24 and 1920, as the register port stores it. The next table lists the
+survivors with their status.
 
 ===== ======================== ===== ============================== ==========================================
 No.   Module                   Line  Change                         Status
 ===== ======================== ===== ============================== ==========================================
-11    marapi_reset_sync        13    ``release_n`` of the clk_cfg   Caught by reset_traffic (first rule of
-      (``u_cfg_reset_sync``)         reset synchroniser never       10.1). The register port leaves its reset
-                                     reset                          one edge early, sees the core running and
-                                                                    sets CORE_RESET.
-15    marapi_hist_writer       351   ``close_symbol`` stuck at 0    Survives, equivalent. ``slot_closed``
-                                     in ``ended_next``              serves only the reader's ``own_ready``.
-                                                                    For a symbol that a start beat closes
-                                                                    early it rises at the edge at which the
-                                                                    slot length becomes the bin count and the
-                                                                    last word is written, so the word count
-                                                                    or length term of ``own_ready`` is
-                                                                    already true.
-20    marapi_tap_scheduler     580   ``host_state[2]`` stuck at 0   Caught by host (third rule of 10.1), at
-                                     in ``host_state ==             the release of 4,096. The write performed
-                                     HOST_WRITE`` of                in the cycle of the timeout is dropped
-                                     ``host_abort``                 with TAP_TIMEOUT set, but it lands, so
-                                                                    the tap read back disagrees with the
-                                                                    status.
-28    marapi_tap_scheduler     222   ``start_nbins[1]`` stuck at 1  Survives, equivalent. ``start_late`` is
-                                     in ``fetch_nbins_now``         high only in the cycle after a start of
-                                                                    symbol, when at most words 0 and 1 are
-                                                                    issued and ``fetch_end`` is at most 9.
-                                                                    NBINS is at least 24, so ``fetch_last``
-                                                                    is false with and without bit 1, and the
-                                                                    register ``fetch_nbins`` is loaded from
-                                                                    ``start_nbins`` itself.
-94    marapi_reg_port          390   ``t < TAPS`` stuck at 1 in     Caught by reset_traffic (second rule of
-                                     ``tap_in_range``               10.1). The access with t = 3 goes to the
-                                                                    scheduler, which answers it only after the
-                                                                    dropped write times out.
-101   marapi_hist_writer       179   ``next_symbol == rx_symbol``   Survives, equivalent. Receive symbol n
-                                     stuck at 0 in ``admit``        enters S1 only after word 0 of transmit
-                                                                    symbol n is in the history queue, which
-                                                                    needs slot n valid. The writer has then
-                                                                    accepted symbol n, so ``next_symbol`` is
-                                                                    n + 1 or n + 2 whenever ``rx_symbol`` is
-                                                                    n.
+20    marapi_hist_writer       351   ``close_symbol`` stuck at 0    Equivalent. A symbol that a start beat
+                                     in ``ended_next``              closes early never sets ``slot_closed``,
+                                                                    which only the history reader reads, in
+                                                                    ``own_ready`` and ``first_ready``. A proof
+                                                                    of the writer alone, with a write granted
+                                                                    only while it is requested, shows that a
+                                                                    valid, closed slot holds at least
+                                                                    ``slot_length`` / 12 words. A proof of
+                                                                    the reader alone shows that ``fetch_bin``
+                                                                    is 12 x ``fetch_word``. Where the flag is
+                                                                    set, the word-count or length term of
+                                                                    ``own_ready`` is therefore true, and the
+                                                                    word count in ``first_ready`` is nonzero
+                                                                    unless the length is zero. Neither
+                                                                    decision depends on the flag.
+23    marapi_tap_scheduler     426   Address bit 0 inverted in the  Equivalent. At a flush entry 2 keeps its
+                                     flush's clear of               forwarded-lane flags. The flags of entry
+                                     ``entry_forward``, so the      2 are read only while it is filled or is
+                                     clear of entry 2 goes to an    the head, and a flush leaves it free. A
+                                     entry that does not exist      proof of the scheduler alone, assuming
+                                                                    that a tap word is popped only while the
+                                                                    head is valid or filling, shows that flags
+                                                                    loaded with any value at a flush agree
+                                                                    with the RTL's whenever entry 2 is
+                                                                    allocated, because the read that
+                                                                    allocates it clears them. It also shows
+                                                                    that an entry is ready or filled only
+                                                                    while allocated, and that ``head_copy``
+                                                                    equals ``head_entry``. A bin that takes
+                                                                    taps enters S1 only while the head is
+                                                                    ready or filling, so it reads the same
+                                                                    flags. A pass bin has its taps zeroed,
+                                                                    and the W of a bubble travels with a
+                                                                    clear valid and train flag to no output.
+90    marapi_tap_scheduler     423   Constant 0 inverted in the     Equivalent, as 23. At a flush entry 2
+                                     ``start_flush`` branch, which  keeps its flags and adds the lanes of its
+                                     enables the copy from the      copy, and the same proof covers any value
+                                     write-back queue into entry 2  that a flush leaves in them.
+101   marapi_hist_writer       179   ``next_symbol == rx_symbol``   Equivalent. A proof of the whole block
+                                     stuck at 0 in ``admit``        shows that ``next_symbol`` is never
+                                                                    ``rx_symbol`` once a receive symbol has
+                                                                    entered S1. Receive symbol n enters S1
+                                                                    only with word 0 of transmit symbol n in
+                                                                    the history queue, which the reader
+                                                                    fetches only from a valid slot, and the
+                                                                    slot of n is emptied at the start of n - 1
+                                                                    unless the writer has taken n. The term
+                                                                    is therefore false wherever ``admit``
+                                                                    uses it.
+104   marapi_hist_reader       428   ``!restart`` stuck at 1 in     Equivalent. ``restart`` is high only in
+                                     ``capture``                    the cycle after the first transmit start
+                                                                    beat since a core reset. The fetcher is
+                                                                    idle until then and issues no read, so
+                                                                    ``read_valid`` is low in that cycle. A
+                                                                    proof of the whole block shows that the
+                                                                    two are never high together, so
+                                                                    ``capture`` equals ``read_valid``.
 ===== ======================== ===== ============================== ==========================================
 
 10.3 Host timeout in the idle cycle
