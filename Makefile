@@ -145,11 +145,13 @@ $(ECO)/6_final.gds: $(ECO)/5_route.odb
 SIGNOFF = signoff run signoff/marapi_ec.toml -j $(NUM_CORES)
 
 # The test command of the README: the sign-off command's function checks,
-# the model's own tests and the four-state reset check.
+# the model's own tests, the four-state reset check and the invariant proofs
+# behind the mutant survivors.
 test: $(SOURCE_MARK)
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(FLOW_DIR)/../signoff-test
 	python3 -m unittest discover -s model -p 'test_*.py'
 	bash tests/reset_xcheck/run.sh
+	sh tests/invariants/run.sh
 
 # Continuous integration: the tests, then the flow through placement with its
 # own checks, the floorplan and scan check and the early sign-off run.
