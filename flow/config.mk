@@ -159,6 +159,10 @@ export MARAPI_ECO_MAX_ARRIVAL         = 346
 export MARAPI_ECO_MAX_SKEW            = 72
 export MARAPI_ECO_DELAY_STEP          = 34
 export MARAPI_ECO_STRONG_DELAY_BUFFER = BUFx6f_ASAP7_75t_SL
+# Leaf buffers farther than this (um, Manhattan) from the centre of their
+# registers move there. On run r18, 26.7 um gave 41.3 ps of clock pin slew
+# at TT; on run r20, 34 um gave 64.8 ps against the limit of 60.
+export MARAPI_ECO_LEAF_OFFSET         = 25
 
 # ---------------------------------------------------------------- eco repair targets
 # Cells on setup paths below MARAPI_ECO_SWAP_TARGET (ps, slow corner, the

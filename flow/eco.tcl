@@ -110,14 +110,68 @@ global_route -start_incremental
 
 source [file join [file dirname [file normalize [info script]]] eco_skew.tcl]
 
-# Nets whose pins the clock edits changed lose their wires, so that a
-# second extraction leaves them out.
+# ---------------------------------------------------------------- leaf buffers
+# A leaf buffer far from its registers drives a long wire whose delay sets
+# the clock pin slew at every corner alike. On run r20 two leaf buffers of
+# the tap queue's gated clocks stood 34 um from the centre of their 12
+# registers, and their farthest clock pins read 64.8 ps at TT against the
+# 60 ps limit (66.4 ps at SS, 65.4 ps at FF). A clock buffer that drives
+# only flip-flop clock pins, and stands more than MARAPI_ECO_LEAF_OFFSET um
+# from their centre, moves there; legalisation below puts it on the
+# nearest free site, and its nets are routed again.
+set relocated {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    if {$output in {"" NULL} || [$output getSigType] ne "CLOCK"} continue
+
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    set leaf 1
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ne "CLK" \
+            || ![string match {*DF*} [[$load getMaster] getName]]} {
+            set leaf 0
+            break
+        }
+        lassign [$load getLocation] x y
+        incr count
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {!$leaf || $count == 0} continue
+
+    lassign [$inst getLocation] x y
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set offset [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double([$block getDbUnitsPerMicron])}]
+    if {$offset <= $::env(MARAPI_ECO_LEAF_OFFSET)} continue
+    puts [format "eco: leaf buffer %s moved %.1f um to the centre of its %d registers" [$inst getName] $offset $count]
+    $inst setLocation $centre_x $centre_y
+    lappend relocated $inst
+}
+puts "eco: [llength $relocated] leaf buffers moved"
+
+# Nets whose pins the clock edits changed, and the nets of the moved leaf
+# buffers, lose their wires, so that a second extraction leaves them out.
 set edited {}
 foreach net [$block getNets] {
     if {![marapi_eco_signal $net]} continue
     set name [$net getName]
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [marapi_eco_net_key $net]} {
         lappend edited $net
+    }
+}
+foreach inst $relocated {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [marapi_eco_signal $net] && $net ni $edited} { lappend edited $net }
     }
 }
 foreach net $edited {
@@ -235,12 +289,12 @@ foreach entry [marapi_port_drivers_over] {
 puts "eco: $resized output port drivers resized to the port load"
 marapi_eco_figures "after repair"
 
-# Only new and resized cells move in legalisation.
+# Only new, resized and moved cells move in legalisation.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $insts_before $name]} continue
-    if {[lindex [dict get $insts_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[dict get $insts_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
