@@ -30,17 +30,17 @@ clk_cfg   250 MHz   register port                      none
 
 Insertion delay is the latest arrival of the rising edge at a register or
 SRAM clock pin, counted from the clk_core pin with the 5% derate, and skew is
-the spread of those arrivals. The project's clock report of run r18 measures
+the spread of those arrivals. The project's clock report of run r21 measures
 them on the final layout and the sign-off extraction of the same run, over
-8,234 sinks. Both modes give the same figures, which are listed in the
+8,245 sinks. Both modes give the same figures, which are listed in the
 following table, all within the limits.
 
 ====== ==================== =========
 Corner Insertion delay (ps) Skew (ps)
 ====== ==================== =========
-SS     341.6                54.1
-TT     268.7                43.4
-FF     233.2                39.5
+SS     336.1                65.4
+TT     268.2                51.6
+FF     232.9                49.8
 ====== ==================== =========
 
 Each reset is asserted asynchronously and released synchronously inside the
@@ -87,33 +87,33 @@ the drops of the levels add.
 4.2 Power
 ---------
 
-The power of run r18 is that of the sign-off command on the final netlist
+The power of run r21 is that of the sign-off command on the final netlist
 with its extracted parasitics, at TT in the functional mode. The activity is
 taken from the testbench's workload run (``+test=workload``), in which the
 inputs are valid every cycle and ``out_tready`` stays high, with clk_core at
 0.976 ns and clk_cfg at 4 ns over 9,599.4 ns. The run annotates every one of
-the 218,852 pins, clock pins included, so gated clocks count. It has no cell
+the 230,683 pins, clock pins included, so gated clocks count. It has no cell
 delays, so glitch power is not counted. The power is given in the following
 table.
 
 ================================ ==========
 Part                             Power (mW)
 ================================ ==========
-Clock tree                       8.51
-Flip-flops                       8.01
-Logic                            8.95
+Clock tree                       9.32
+Flip-flops                       8.00
+Logic                            9.28
 SRAMs, six                       47.78
-Total                            73.25
+Total                            74.38
 ================================ ==========
 
 The specification counts each SRAM at 5 mW. These 30.00 mW are added to the
-17.78 mW of the SRAMs' Liberty view in the SRAM figure. Leakage is 0.88 mW of the
-total, and the workload run takes 703.2 nJ.
+17.78 mW of the SRAMs' Liberty view in the SRAM figure. Leakage is 0.89 mW of the
+total, and the workload run takes 714.0 nJ.
 
 4.3 Static drop
 ---------------
 
-The static drop of run r18 is that of the sign-off command at the power of
+The static drop of run r21 is that of the sign-off command at the power of
 section 4.2, with ideal supplies on the M9 supply pins (10 VDD and 11 VSS
 straps). The drops are given in the following table, with the share of the
 block's 2% that they take.
@@ -121,8 +121,8 @@ block's 2% that they take.
 ====== =============== ===== =============
 Rail   Drop of 0.7 V   mV    Share of 2%
 ====== =============== ===== =============
-VDD    0.71%           4.98  36%
-VSS    0.70%           4.87  35%
+VDD    0.87%           6.11  44%
+VSS    0.83%           5.78  41%
 ====== =============== ===== =============
 
 5 Test
@@ -141,24 +141,24 @@ The scan flip-flop of the kit has only an inverted output, so every stage of
 a chain inverts, and a chain's output is true or inverted according to its
 length and the inverters that the flow added between its stages.
 
-The project's scan shift check of run r18 traces the chains in the final
+The project's scan shift check of run r21 traces the chains in the final
 netlist and shifts a pattern through each of them at 200 MHz. Every chain
-passes. The chains of run r18 are given in the following table, where the
+passes. The chains of run r21 are given in the following table, where the
 output is the bit at ``scan_out`` against the bit shifted in at ``scan_in``.
 
 ===== ======== ========== ===========
 Chain Clock    Flip-flops Output
 ===== ======== ========== ===========
-0     clk_core 1,027      inverted
-1     clk_core 1,027      inverted
-2     clk_core 1,027      inverted
-3     clk_core 1,028      true
-4     clk_core 1,027      inverted
-5     clk_core 1,027      inverted
-6     clk_core 1,027      inverted
-7     clk_core 1,028      true
+0     clk_core 1,028      true
+1     clk_core 1,029      inverted
+2     clk_core 1,028      true
+3     clk_core 1,029      inverted
+4     clk_core 1,029      inverted
+5     clk_core 1,028      true
+6     clk_core 1,029      inverted
+7     clk_core 1,029      inverted
 8     clk_cfg  114        true
-All            8,332
+All            8,343
 ===== ======== ========== ===========
 
 The 18 flip-flops with an asynchronous reset (the reset and handshake
@@ -188,12 +188,9 @@ signed-off run and from the sign-off command's extraction of it, into
 line, and the flow is then not rebuilt. The abstract and the three timing
 models are also committed under ``views/`` by ``make views-update``, and the
 sign-off command compares the committed files with a fresh build. The
-figures in this section are of the views of run r18 (release 1.3), which
+figures in this section are of the views of run r21 (release 1.4), which
 its ``make signoff`` built and which are committed, except where a
-section names release 1.1's run r16. The hand-off SDC and its port timing
-in section 7.2 were built again from r18's final netlist and extraction
-with the scan shift SDC of commit d4bc45a, because r18's own ``make
-views`` stopped on the models check (section 7.4) before its port timing.
+section names release 1.1's run r16.
 
 7.1 Files
 ---------
@@ -219,8 +216,8 @@ and layer where it is placed (M4 and M5), and the VDD and VSS pins as the
 M9 straps at the chip grid's pitch of 24 um (10 VDD and 11 VSS straps). It
 obstructs M1 to M7 over the whole outline and, on M8, the 16 supply straps
 of the block. M9 carries only the supply pins. The netlist with physical
-cells holds 168,612 instances, of which 109,197 have no signal pin, and
-8,332 scan flip-flops. The kit has one set of extraction rules, so the three
+cells holds 172,471 instances, of which 110,252 have no signal pin, and
+8,343 scan flip-flops. The kit has one set of extraction rules, so the three
 SPEF files hold the same parasitics and the corners differ by their cell
 libraries only.
 
@@ -246,17 +243,19 @@ registers with the same mean arrival can differ in each by more than 1 ps.
 in one session for each corner and mode as in sign-off, and the SDC is
 built again whenever the netlist or the parasitics change. A top that
 instantiates the block puts the instance's name in front of the pin. The
-registers of run r18 are given in the following table, with the largest
+registers of run r21 are given in the following table, with the largest
 difference of their arrivals from those of sign-off's registers. Both modes
 give the same registers.
 
 ======== ============================================= ============================================= ===============
 Clock    Register of the hand-off SDC                  Sign-off's registers at SS and FF             Difference (ps)
 ======== ============================================= ============================================= ===============
-clk_core ``u_echo_filter/s3_rows[88]$_DFF_P_``         ``u_tap_updater/x_line[126]$_DFF_P_``         0.96
-                                                       ``u_hist_reader/fetch_bin[3]$_SDFFE_PP0P_``
-clk_cfg  ``u_reg_port/msg_data[16]$_DFFE_PP_``         ``u_reg_port/msg_data[26]$_SDFFCE_PN0P_``     0.11
-                                                       ``u_reg_port/nbins[5]$_SDFFE_PN0P_``
+clk_core ``u_hist_writer/gen_lane[7].lane_data[12]``   ``u_tap_scheduler/cleared[1][158]``           0.62
+         ``$_DFF_P_``                                  ``$_DFFE_PP_``
+                                                       ``u_tap_scheduler/gen_wbq[1].data[29]``
+                                                       ``$_DFF_P_``
+clk_cfg  ``u_reg_port/msg_data[12]$_DFFE_PP_``         ``u_reg_port/msg_data[9]$_DFFE_PP_``          0.04
+                                                       ``u_reg_port/msg_data[22]$_SDFFCE_PN0P_``
 ======== ============================================= ============================================= ===============
 
 ``make handoff-timing`` holds the hand-off SDC to sign-off. It times the
@@ -266,12 +265,12 @@ sign-off on the inputs so that both sides see the same transitions. It
 times the same netlist and SPEF with the flow's own constraints as sign-off
 reads them, and fails where the worst setup or hold slack of a port group
 differs from sign-off's by more than 1 ps. That tolerance lies above the
-0.96 ps by which the clk_core register misses sign-off's at one corner, and
+0.62 ps by which the clk_core register misses sign-off's at one corner, and
 far below any margin that the top budgets from. The sign-off figures equal
 those of the sign-off run's own reports wherever these name the port, which
 they do for every output.
 
-The following table gives the worst slack of each port group in run r18,
+The following table gives the worst slack of each port group in run r21,
 in ps, as sign-off times it, and the largest difference of the hand-off
 SDC's slack from it over the four figures of the row, positive where the
 hand-off SDC is looser.
@@ -279,26 +278,26 @@ hand-off SDC is looser.
 ==================================== ========== ======== ======= ======== ======= ==========
 Ports                                Mode       SS setup SS hold FF setup FF hold Difference
 ==================================== ========== ======== ======= ======== ======= ==========
-rx_tdata, rx_tuser, rx_tvalid        func       66.5     65.5    276.5    22.6    0.97
-rx_tready                            func       282.2    236.2   412.8    117.4   -0.96
-tx_tdata, tx_tuser, tx_tvalid        func       26.5     48.5    171.2    16.1    0.97
-tx_tready                            func       157.1    209.6   263.1    121.9   -0.96
-out_tready                           func       63.3     78.7    268.5    20.6    0.97
-out_tdata, out_tuser, out_tvalid     func       289.4    107.1   382.2    58.8    -0.97
-cfg_req, cfg_we, cfg_addr, cfg_wdata func       1741.2   44.0    1986.6   14.4    -0.11
-cfg_ack, cfg_rdata                   func       2132.0   96.2    2206.1   45.5    0.11
-scan_en, scan_in                     func       322.2    33.8    422.9    14.2    0.96
-scan_out                             func       304.8    110.1   410.9    56.2    -0.96
-rx_tdata, rx_tuser, rx_tvalid        scan_shift 2479.9   65.5    2689.9   22.6    0.97
-rx_tready                            scan_shift 2695.6   236.2   2826.2   117.4   -0.96
-tx_tdata, tx_tuser, tx_tvalid        scan_shift 2579.9   48.5    2724.7   16.1    0.97
-tx_tready                            scan_shift 2710.5   209.6   2816.5   121.9   -0.96
-out_tready                           scan_shift 2526.7   78.7    2731.9   20.6    0.97
-out_tdata, out_tuser, out_tvalid     scan_shift 2752.8   107.1   2845.7   58.8    -0.97
-cfg_req, cfg_we, cfg_addr, cfg_wdata scan_shift 2341.2   44.0    2586.6   14.4    -0.11
-cfg_ack, cfg_rdata                   scan_shift 2732.0   96.2    2806.1   45.5    0.11
-scan_en, scan_in                     scan_shift 1964.9   33.8    2323.5   14.2    0.96
-scan_out                             scan_shift 2700.8   110.1   2787.2   56.2    -0.96
+rx_tdata, rx_tuser, rx_tvalid        func       58.0     60.2    273.6    15.7    0.62
+rx_tready                            func       277.8    224.3   414.4    117.6   -0.62
+tx_tdata, tx_tuser, tx_tvalid        func       42.1     57.7    162.4    21.3    0.62
+tx_tready                            func       200.6    162.3   301.1    91.5    -0.62
+out_tready                           func       72.7     66.1    270.4    19.9    0.62
+out_tdata, out_tuser, out_tvalid     func       327.4    89.0    407.8    45.0    -0.62
+cfg_req, cfg_we, cfg_addr, cfg_wdata func       1740.0   41.6    1986.5   13.3    -0.04
+cfg_ack, cfg_rdata                   func       2130.6   96.0    2205.7   45.3    -0.04
+scan_en, scan_in                     func       303.2    51.8    428.7    17.4    0.59
+scan_out                             func       281.5    134.7   404.5    67.3    -0.59
+rx_tdata, rx_tuser, rx_tvalid        scan_shift 2471.4   60.2    2687.0   15.7    0.62
+rx_tready                            scan_shift 2691.2   224.3   2827.8   117.6   -0.62
+tx_tdata, tx_tuser, tx_tvalid        scan_shift 2595.5   57.7    2715.8   21.3    0.62
+tx_tready                            scan_shift 2754.0   162.3   2854.6   91.5    -0.62
+out_tready                           scan_shift 2536.1   66.1    2733.9   19.9    0.62
+out_tdata, out_tuser, out_tvalid     scan_shift 2790.8   89.0    2871.2   45.0    -0.62
+cfg_req, cfg_we, cfg_addr, cfg_wdata scan_shift 2340.0   41.6    2586.5   13.3    -0.04
+cfg_ack, cfg_rdata                   scan_shift 2730.6   96.0    2805.7   45.3    -0.04
+scan_en, scan_in                     scan_shift 2060.5   51.8    2372.1   17.4    0.60
+scan_out                             scan_shift 2694.9   134.7   2793.3   67.3    -0.14
 ==================================== ========== ======== ======= ======== ======= ==========
 
 The SDC of the views first built from run r16 gave the budgets against the
@@ -329,9 +328,8 @@ identical, byte for byte, to those built with budgets against the clock
 pins.
 
 The following table gives the models of run r16 (release 1.1) beside the
-port budgets. The project's models check does not read the models of run
-r18, because the table of ``tx_tready`` starts at 11.52 fF (section 7.4),
-so they are not tabled here.
+port budgets. The models of run r21 pass the project's models check, which
+reads every arc at the specification's 5 fF load, and are not tabled here.
 An input figure is the setup and hold, in ps, before and after the rising
 edge at the block's clock pin. An output figure is the largest
 clock-to-output, in ps from that edge, into the specification's 5 fF. The
@@ -359,7 +357,7 @@ registers runs from 244.7 to 332.8 ps at SS, 197.5 to 258.3 ps at TT and
 170.8 to 228.7 ps at FF, and the clk_cfg tree path from 120.2 to 168.6,
 101.5 to 144.7 and 92.2 to 132.4 ps. The scan ports have a budget of 390 ps
 in the functional mode and 2.0 ns in scan shift. In the SS model of run
-r18, ``scan_en`` needs 643.7 ps of setup to clk_core (2,688.5 ps in run
+r18, ``scan_en`` needed 643.7 ps of setup to clk_core (2,688.5 ps in run
 r16's, before the enable was timed), and it is held at 0 in the
 functional mode. The clock-to-output of
 ``scan_out`` reaches 528.8 ps at SS.
@@ -376,11 +374,11 @@ typical-only timing view, so every figure of a path through an SRAM is an
 estimate. The top must keep its own derate and margin on the block's arcs
 for these reasons.
 
-In run r18 the flow drives ``tx_tready`` from a BUFx16f wire buffer, whose
-Liberty tables start at 11.52 fF, so the models' tables for that port start
-there too, above the specification's 5 fF load. A top that loads the port
-with less reads the model's first entries extrapolated. The project's
-models check fails on it.
+Each output's table in the models is that of the cell that drives the
+port. The flow's ECO stage keeps every such driver to a buffer whose tables
+start at or below the specification's 5 fF load, so that a top never reads
+a model's first entries extrapolated; run r18's ``tx_tready`` had been
+driven from a BUFx16f wire buffer whose tables start at 11.52 fF.
 
 8 Pins
 ======
@@ -521,6 +519,35 @@ its receive start of symbol, leaves within 8 cycles, except after a train
 symbol cut short at 2 to 8 bins whose last bin is followed at once by the
 next start beat. Those bins wait for the taps that the cut symbol is
 still adapting and left up to 16 cycles after their receive transfer in
-the testbench (interface specification, section 1.4). The receiver must
-allow for that after such a symbol.
+the testbench. Release 1.4 narrows the wait to the update itself (section
+11.2).
+
+11 Release 1.4
+==============
+
+Release 1.4 is laid out again from its RTL (runs r20 and r21).
+``make source`` applies, after the patches of release 1.3, the patches
+under ``eco/wait/``. The function, the registers and ID version 0x02 are
+those of release 1.3. Only the timing of bins after a receive symbol cut
+short changes (section 11.2).
+
+11.1 What changes at the boundary
+---------------------------------
+
+The pins, their order, the outline, the grid and the LEF are those of
+release 1.1. The scan chains change length (section 5). The timing models
+and the hand-off SDC are those of run r21 (section 7), and the models'
+tables start at or below the 5 fF port load at every output.
+
+11.2 Latency
+------------
+
+A bin waits only for a tap update that an earlier train symbol has not
+finished, and then leaves at most 12 cycles after the output of the bin
+whose update it waits for. This exceeds 8 cycles only after a train symbol
+cut short, for bins of the next symbol in a tap word that one of its last
+bins adapted: up to 16 cycles after a single symbol cut at 2 bins, and 26
+after two short train symbols back to back (interface specification,
+section 1.4). Every other bin leaves within 8 cycles. A receiver that cuts
+train symbols short must allow for that wait.
 

@@ -5,6 +5,17 @@ Marapi-EC release notes
 1 Status
 ========
 
+Release 1.4 of ``marapi_ec`` is the final database of run r21, which redid
+the ECO stage and everything after it in the build folder of run r20, a
+single ``make signoff`` from a clean checkout of commit 99d552d into an
+empty build folder (runs/r20_signoff.rst). Its views and recorded figures
+are those of commit 56a2ea5. Its recording run (r21r, the sign-off command
+at that commit on r21's database) ended SIGNOFF PASS with 29 checks
+passing, and every project check passed on r21. It is still not signed
+off in full: that verdict is the recording run's, and the latency of bins
+that wait for a tap update misses the limit of 8 cycles (section 7.3).
+Setup at SS is +30.1 ps and hold at FF +9.4 ps, in both modes.
+
 Release 1.3 of ``marapi_ec`` is the final database of run r18, a single
 ``make signoff`` from a clean checkout of commit f915a5e into an empty
 build folder (runs/r18_signoff.rst), laid out again from the RTL with the
@@ -52,7 +63,7 @@ the GDS, an abstract LEF with pins on M4 and M5 and supply pins on M9, the
 gate netlist with the scan chains stitched and a second one with physical
 cells, SPEF at SS, TT and FF, the SDC of each mode, and Liberty timing
 models at SS, TT and FF. The LEF and the three models under ``views/`` are
-those of run r18 (release 1.3), which its recording run compared with the
+those of run r21 (release 1.4), which its recording run compared with the
 build of its ``make signoff``. Release 1.1's are in the history at its tag.
 
 3 Figures of run r16
@@ -193,3 +204,53 @@ The following limitations are known.
   notes, section 7.4).
 * The release run (``--release``) cannot pass while these items are open.
 
+7 Release 1.4
+=============
+
+7.1 Change
+----------
+
+The function is release 1.3's, with one change of timing. A bin after a
+receive symbol cut short now waits only for a tap update that an earlier
+train symbol has not finished, and leaves at most 12 cycles after the bin
+whose update it waits for (interface specification, section 1.4). Release
+1.3 also made such bins wait for write-backs that had already left the
+updater, and closed a cut symbol's last partial word only when the next
+start bin reached U3. Every bin that waits for no update leaves within 8
+cycles.
+
+7.2 How it was made
+-------------------
+
+``make source`` applies, after the patches of releases 1.2 and 1.3, the
+patches ``eco/wait/rtl.patch`` (tap scheduler, tap updater, and the
+history reader's ``fetch_bin`` without its two constant bits) and
+``eco/wait/tb.patch`` (the bench's wait rule). The vectors mark every
+receive bin that adapts its tap word, and the framing run places the
+cut-symbol cases on exact cycles. The ECO stage resizes an output port's
+driver whose tables start above the port load, and moves leaf clock
+buffers that stand more than 25 um from their registers (runs/r20_signoff.rst,
+sections 3 and 5).
+
+7.3 Known limitations
+---------------------
+
+The following limitations are known.
+
+* A bin that waits for a tap update misses the latency limit of 8 cycles:
+  up to 26 cycles in the framing run, after a 2-bin and a 1-bin train
+  symbol back to back, and up to 16 after a single train symbol cut at 2
+  bins. The item is ``latency_wait`` in signoff/pending.
+* Five mutants of the draw survive and are proved equivalent by the
+  project's invariant proofs, which hold ``scan_en`` low and treat each
+  clock gate as an enable (specification, section 10.2).
+* Figures that rest on the SRAM's typical-only timing view are estimates,
+  as in earlier releases (section 4).
+* The database is that of run r21, which redid the ECO stage and what
+  follows in run r20's build folder. The earlier stages are those of a
+  ``make signoff`` from a clean checkout of 99d552d, whose inputs equal
+  those of the release commit by their checksums; a single ``make
+  signoff`` from a clean checkout of the release commit was not run.
+* The clock pin slew at TT is 56.5 ps against the limit of 60, on the
+  tap scheduler's write data register, whose eight leaf loads lie 70 um
+  apart.

@@ -314,7 +314,10 @@ read the entry until no update of the word is left in the updater. The
 updater closes the last word of a symbol cut short, with the lanes that it
 has, as soon as the next bin in S1 to U3 is a start-of-symbol bin. A bin that
 needs a tap which an earlier symbol is still adapting therefore waits for that
-update and for nothing else (interface specification, section 1.4).
+update and for nothing else. It leaves at most 12 cycles after the output
+of the bin whose update it waits for, which exceeds the latency limit only
+after a train symbol cut short; the interface specification, section 1.4,
+gives the largest latencies that this causes.
 
 5.7 Tap clear
 -------------
@@ -462,8 +465,8 @@ of the cells in all. RVT is allowed where slack is ample.
 10 Verification figures
 =======================
 
-The testbench prints three figures, which the limits hold to at least 1000,
-at most 8 and at most 2.
+The testbench prints four figures, of which the limits hold three to at
+least 1000, at most 8 and at most 2.
 
 ======================== ==================================================
 Figure                   Definition
@@ -476,8 +479,11 @@ latency_cycles           Largest number of cycles from a bin's receive
                          transfer to its output transfer, over the bins for
                          which ``out_tready`` was high at every edge between
                          the two and whose transmit symbol was complete
-                         before their receive start beat; printed by every
-                         run
+                         before their receive start beat, and that do not
+                         wait for a tap update; printed by every run
+wait_latency_cycles      The same over the bins that wait for a tap update
+                         (0 when there are none); printed by every run, not
+                         held to a limit of its own
 stall_accept_bins        Largest number of receive transfers on or after the
                          first edge at which out_tready is sampled low, while
                          it stays low
@@ -487,8 +493,13 @@ The testbench also fails by itself at these limits, so that the gate-level
 runs of the synthesised and final netlists hold them too. The workload run
 fails on a symbol below 1000 and when it measures no symbol. Every run fails
 on a bin of the latency figure later than 8 cycles, when it has no such bin,
-and on a third receive or transmit transfer after ``out_tready`` is sampled
-low. Two faults of the sign-off configuration show the workload run failing. ``rx_bubble_per_symbol`` lowers
+on a waiting bin that leaves more than 12 cycles after the output of the bin
+whose update it waits for, and on a third receive or transmit transfer after
+``out_tready`` is sampled low. A bin waits for a tap update when it, or a bin
+before it, reads a tap word that a bin of an earlier symbol adapted, and the
+output of that adapting bin plus 12 cycles lies more than 8 cycles after the
+bin's own receive transfer (interface specification, section 1.4). The
+vectors mark every receive bin that adapts its tap word. Two faults of the sign-off configuration show the workload run failing. ``rx_bubble_per_symbol`` lowers
 ``rx_tready`` for one cycle after each start of symbol, which gives 999 on
 every symbol. ``start_bin_held`` holds each start-of-symbol bin three more
 cycles in S0, which gives a latency of 9 cycles at an unchanged rate.

@@ -59,6 +59,11 @@ r18b    f915a5e+    detailed placement, -23.4      -0.102      -         -      
                     trial
 r18     f915a5e     GDS with ECO stage, +24.0      0           +12.8     0          0       8,515
                     full sign-off
+r19     0cae376     tree stage, stopped +12.8      0           +14.0     -          -       8,670
+r20     99d552d     GDS with ECO stage, +25.9      0           +8.0      0          0       8,864
+                    full sign-off
+r21     5c7c8c2     ECO stage again,    +30.1      0           +9.4      0          0       8,864
+                    full sign-off
 ======= =========== =================== ========== =========== ========= ========== ======= ===============
 
 Run r02 was placed from the working tree of commit 6a060bf, with the tap
@@ -122,3 +127,9 @@ stage's repair, and r18b on the latency patch of f915a5e with older
 comments. r18 is make signoff from a clean checkout of f915a5e; its
 figures are the sign-off command's.
 
+Runs r19, r20 and r21 are recorded in runs/r20_signoff.rst. r19 is make
+signoff from a clean checkout of 0cae376, stopped in its global route
+stage to take the ECO stage's port driver fix; its tree stage gave the
+same slack and area as r20's. r20 is make signoff from a clean checkout of
+99d552d into an empty build folder. r21 is make signoff at 5c7c8c2 in
+r20's build folder, which redid only the ECO stage and what follows.
