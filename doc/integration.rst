@@ -506,7 +506,7 @@ The pins, their order, the outline and the grid are those of release 1.1,
 and the LEF is the same file. The host sees FREEZE and ID version 0x02 as
 in release 1.2. The scan chains change length (section 5), and
 ``scan_en`` is timed in scan shift (section 5). The timing models and the
-hand-off SDC are those of run r18 (section 7).
+hand-off SDC were those of run r18.
 
 10.2 Latency
 ------------

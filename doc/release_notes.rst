@@ -11,8 +11,10 @@ single ``make signoff`` from a clean checkout of commit 99d552d into an
 empty build folder (runs/r20_signoff.rst). Its views and recorded figures
 are those of commit 56a2ea5. Its recording run (r21r, the sign-off command
 at that commit on r21's database) ended SIGNOFF PASS with 29 checks
-passing, and every project check passed on r21. It is still not signed
-off in full: that verdict is the recording run's, and the latency of bins
+passing, the release run at commit b86451f on the same database ended
+SIGNOFF PASS with 30, and every project check passed on r21. It is still
+not signed off in full: neither verdict is that of a single ``make
+signoff`` from a clean checkout of the release commit, and the latency of bins
 that wait for a tap update misses the limit of 8 cycles (section 7.3).
 Setup at SS is +30.1 ps and hold at FF +9.4 ps, in both modes.
 

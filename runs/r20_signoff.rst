@@ -20,6 +20,8 @@ r21       ``make signoff`` at 5c7c8c2 in r20's build folder, which     SIGNOFF F
           buffer step of section 5
 r21r      the recording run of the sign-off command on r21's final     SIGNOFF PASS (29 passed)
           database, from a checkout at 56a2ea5 holding r21's views
+r21rel    the release run (``--release``) on the same database, from   SIGNOFF PASS (30 passed)
+          a checkout at b86451f
 ========= ============================================================ ==============================
 
 .. image:: r21_layout.png
@@ -228,6 +230,11 @@ follows:
    PASS  rtl          6 of 6 items passed, 602 s
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS marapi_ec: 29 passed; not applicable: lock, frozen, antenna, levels, record
+
+The release run r21rel at b86451f, with r21r's figures in
+runs/signoff.csv, ended ``SIGNOFF PASS marapi_ec: 30 passed; not
+applicable: lock, frozen, antenna, levels``, its ``record`` check passing
+19 of 19 items.
 
 Setup is +30.1 ps at SS and hold +9.4 ps at FF, in both modes; clk_core
 insertion is 336.1 ps and skew 65.4 ps at SS, clock pin slew at TT 56.5

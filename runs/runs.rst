@@ -132,4 +132,5 @@ signoff from a clean checkout of 0cae376, stopped in its global route
 stage to take the ECO stage's port driver fix; its tree stage gave the
 same slack and area as r20's. r20 is make signoff from a clean checkout of
 99d552d into an empty build folder. r21 is make signoff at 5c7c8c2 in
-r20's build folder, which redid only the ECO stage and what follows.
+r20's build folder, which redid only the ECO stage and what follows; its
+recording run and release run both ended SIGNOFF PASS.
