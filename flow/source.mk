@@ -5,10 +5,11 @@
 # The RTL and the testbench of release 1.1 are locked. Every later change to
 # them is a patch under eco/, applied in order to a copy that design.json
 # names: the adaptation freeze of release 1.2, then the latency mends of
-# releases 1.3 and 1.4 with the bench's wait exception.
+# releases 1.3 and 1.4 with the bench's wait exception, then the write-back
+# queue mend with the bench's TAPS parameter.
 SOURCE_DIR     := build/src
 SOURCE_PATCHES  = eco/freeze/rtl.patch eco/freeze/tb.patch eco/latency/rtl.patch eco/latency/tb.patch \
-                  eco/wait/rtl.patch eco/wait/tb.patch
+                  eco/wait/rtl.patch eco/wait/tb.patch eco/queue/rtl.patch eco/queue/tb.patch
 SOURCE_LOCKED   = $(patsubst $(SOURCE_DIR)/%,%,$(MARAPI_RTL)) tb/marapi_ec_tb.sv
 SOURCE_FILES    = $(MARAPI_RTL) $(SOURCE_DIR)/tb/marapi_ec_tb.sv
 SOURCE_MARK     = $(SOURCE_DIR)/patches.txt
