@@ -145,12 +145,14 @@ $(ECO)/6_final.gds: $(ECO)/5_route.odb
 SIGNOFF = signoff run signoff/marapi_ec.toml -j $(NUM_CORES)
 
 # The test command of the README: the sign-off command's function checks,
-# the model's own tests, the four-state reset check and the invariant proofs
-# behind the mutant survivors.
+# the model's own tests, the four-state reset check, the bench at T = 4 on
+# the write-back queue case and the invariant proofs behind the mutant
+# survivors.
 test: $(SOURCE_MARK)
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(FLOW_DIR)/../signoff-test
 	python3 -m unittest discover -s model -p 'test_*.py'
 	bash tests/reset_xcheck/run.sh
+	sh tests/taps/run.sh
 	sh tests/invariants/run.sh
 
 # Continuous integration: the tests, then the flow through placement with its

@@ -14,7 +14,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import marapi_model as model
 from marapi_model import CONTROL, STEP, NBINS, TAP_CLEAR, TAP_INDEX, TAP_DATA, STATUS, SYMBOLS, ID
 from marapi_model import TAP_TIMEOUT, CORE_RESET
-from scenario import Scenario, GATE_RX, GATE_TX, GATE_OUT, GATE_DELAY, KIND_READ, KIND_WRITE
+from scenario import Scenario, GATE_RX, GATE_TX, GATE_OUT, GATE_DELAY, GATE_GAP, KIND_READ, KIND_WRITE
 from scenario import FIGURE_WORKLOAD, FIGURE_STALL, FIGURE_SYMBOLS, FLAG_HOLD_READY
 
 COMMAND = "python3 model/generate.py"
@@ -31,6 +31,11 @@ RELEASES = [4093, 4094, 4095, 4096, 4097]
 # A bin that waits for a tap update leaves at most this many cycles after the adapting bin. The
 # bench's WAIT_AFTER must have the same value.
 WAIT_AFTER = 12
+
+# T, seed and planned clk_core cycles of the queue case's random part
+QUEUE_TAPS = 4
+QUEUE_SEED = 1
+QUEUE_CYCLES = 20000
 
 
 # ---------------------------------------------------------------- signals
@@ -920,6 +925,119 @@ def stress():
     return s
 
 
+# ---------------------------------------------------------------- write-back queue
+def queue(taps=QUEUE_TAPS, seed=QUEUE_SEED, cycles=QUEUE_CYCLES, directed=True):
+    """Train symbols cut short a few tap words in, whose write-backs meet those of the next symbol."""
+    s = Scenario("queue", taps=taps, seed=seed)
+    rng = random.Random(seed * 1009 + taps)
+    signals = Signals(rng, taps=taps)
+    nbins = 24
+    word_bins = 256 // (28 * taps)
+    setup(s, 9, nbins)
+    if directed:
+        queue_directed(s, signals, nbins)
+    queue_traffic(s, signals, rng, nbins, word_bins, cycles)
+    s.read_taps(range(4 * word_bins + 2))
+    s.read(SYMBOLS)
+    check_status(s)
+    return s
+
+
+def queue_directed(s, signals, nbins):
+    """Cut symbols on exact cycles, counted from the start beat of the cut symbol."""
+    first = s.tx_symbol(signals.transmit(nbins))
+    s.rx_symbol(signals.receive(nbins), train=1, gates={GATE_TX: first + nbins})
+
+    # Cut at 7 bins with bins 1 to 6 on cycles 12 to 17, next start beat on cycle 25. At T = 4 the
+    # write-back of the partial tap word 3 arrives while the queue holds three others.
+    cut_pair(s, signals, 7, 12, 25, nbins)
+
+    # Cut at 5 bins with bins 1 to 4 on cycles 11, 14, 15 and 16, next start beat on cycle 25. Bin 4
+    # of the next symbol reads the partial tap word 2 and follows the adapting bin by 13 cycles, so
+    # the latency limit of 8 holds for it.
+    first = s.tx_symbol(signals.transmit(nbins))
+    bins = signals.receive(5)
+    s.rx_symbol(bins[:1], train=1, gates={GATE_TX: first + nbins, GATE_OUT: len(s.rx)})
+    s.tx_symbol(signals.transmit(nbins))
+    for position, delay in enumerate((11, 3, 1, 1), 1):
+        s.rx_symbol(bins[position:position + 1], start=False, gates={GATE_DELAY: delay})
+    s.rx_symbol(signals.receive(nbins), train=1, gates={GATE_DELAY: 9})
+    s.read_taps(range(8))
+    check_status(s)
+
+
+def queue_traffic(s, signals, rng, nbins, word_bins, cycles):
+    """Random train symbols cut short with bin 1 held back, full symbols, FREEZE writes and resets.
+
+    Every start beat waits for its transmit symbol, so every bin is held to the latency rules. Cut
+    symbols end near the next start beat, while their write-backs are still queued. cycles counts
+    planned clk_core cycles, about 10% more than the bench runs.
+    """
+    frozen = False
+    resets = 0
+    next_reset = rng.randint(cycles // 4, cycles // 2)
+    planned = 0
+    while planned < cycles:
+        draw = rng.random()
+
+        # FREEZE, set briefly so that most symbols still train
+        if draw < (0.2 if frozen else 0.03):
+            frozen = not frozen
+            s.write(CONTROL, 3 if frozen else 1)
+            planned += 60
+            continue
+
+        # A reset in a full symbol, every third one of both domains
+        if planned >= next_reset:
+            resets += 1
+            both = resets % 3 == 0
+            next_reset = planned + rng.randint(10000, 30000)
+            s.tx_symbol(signals.transmit(nbins))
+            s.rx_symbol(signals.receive(nbins), train=1)
+            s.reset(True, both, gates={GATE_RX: len(s.rx) - rng.randint(2, nbins - 2)}, core_ps=40000,
+                    config_ps=40000, core_delay=rng.randrange(2000), config_delay=900)
+            signals.sent.clear()
+            s.read(STATUS, mask=0x1F if both else 0x3F)
+            s.write(STATUS, 0x3F)
+            if both:
+                setup(s, 9, nbins)
+            frozen = False
+            planned += 500
+            continue
+
+        if draw < 0.04:
+            s.read_taps(sorted(rng.sample(range(4 * word_bins + 2), 2)))
+            planned += 300
+            continue
+
+        # The start beat waits for its transmit symbol and, unless an action holds it, a short gap
+        start = s.tx_symbol(signals.transmit(nbins))
+        gates = {GATE_TX: start + nbins}
+        if not s.pending_rx:
+            gates[GATE_GAP] = rng.choice([1, 1, 2, 3, rng.randint(4, 12)])
+        train = int(rng.random() < 0.9)
+
+        # Cut within four tap words, bin 1 held back, then bins with short gaps
+        if draw < 0.65:
+            length = rng.choice([1, rng.randint(2, 4 * word_bins + 1), rng.randint(2, 4 * word_bins + 1)])
+            hold = rng.randint(1, max(2, 22 - length))
+            bins = signals.receive(length)
+            s.rx_symbol(bins[:1], train=train, gates=gates)
+            for position in range(1, length):
+                gap = hold if position == 1 else rng.choice([1, 1, 1, 1, 2, 3])
+                s.rx_symbol(bins[position:position + 1], start=False, gates={GATE_GAP: gap})
+            planned += max(26, hold + 2 * length)
+            continue
+
+        # Full symbol, now and then with a FREEZE write in its middle
+        during = ()
+        if rng.random() < 0.05 and not s.hold_next:
+            frozen = not frozen
+            during = [(rng.randint(3, nbins - 1), 3 if frozen else 1, 0)]
+        s.rx_symbol(signals.receive(nbins), train=train, gates=gates, during=during)
+        planned += 30 + 60 * len(during)
+
+
 SCENARIOS = {
     "workload": workload,
     "stall_pulse": lambda: stalls("stall_pulse", 71, READY_PULSES, 96, 10, 6),
@@ -933,14 +1051,15 @@ SCENARIOS = {
     "reset_min_alone": lambda: reset_minimum("reset_min_alone", 81, ("core", "config")),
     "reset_min_both": lambda: reset_minimum("reset_min_both", 82, ("both", "staggered")),
     "stress": stress,
+    "queue": queue,
 }
 
 
-def write_case(scenario, folder):
+def write_case(scenario, folder, command=COMMAND):
     for section, (lines, digits) in scenario.hex_lines().items():
         path = folder / f"{scenario.name}.{section}.hex"
         with open(path, "w") as handle:
-            handle.write(f"// generated by {COMMAND}; do not edit\n")
+            handle.write(f"// generated by {command}; do not edit\n")
             for value in lines:
                 handle.write(f"{value:0{digits}x}\n")
 
@@ -948,13 +1067,23 @@ def write_case(scenario, folder):
 def main():
     parser = argparse.ArgumentParser(description="Write the bench vectors.")
     parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser.add_argument("--taps", type=int, default=QUEUE_TAPS, help="T of the queue case")
+    parser.add_argument("--seed", type=int, default=QUEUE_SEED, help="seed of the queue case")
+    parser.add_argument("--cycles", type=int, default=QUEUE_CYCLES, help="length of the queue case's random part")
+    parser.add_argument("--random-only", action="store_true", help="queue case without its directed part")
     parser.add_argument("names", nargs="*", default=list(SCENARIOS))
     arguments = parser.parse_args()
     folder = pathlib.Path(arguments.out)
     folder.mkdir(parents=True, exist_ok=True)
+    SCENARIOS["queue"] = lambda: queue(arguments.taps, arguments.seed, arguments.cycles, not arguments.random_only)
+    options = {"--taps": (arguments.taps, QUEUE_TAPS), "--seed": (arguments.seed, QUEUE_SEED),
+               "--cycles": (arguments.cycles, QUEUE_CYCLES)}
+    flags = "".join(f" {key} {value}" for key, (value, default) in options.items() if value != default)
+    flags += " --random-only" if arguments.random_only else ""
+    queue_command = f"{COMMAND}{flags} queue" if flags else COMMAND
     for name in arguments.names:
         scenario = SCENARIOS[name]()
-        write_case(scenario, folder)
+        write_case(scenario, folder, queue_command if name == "queue" else COMMAND)
         print(f"{name:16s} rx {len(scenario.rx):5d}  tx {len(scenario.tx):5d}  actions {len(scenario.actions) - 1:4d}"
               f"  groups {scenario.groups:3d}  cycles {scenario.cycles:6d}")
 

@@ -9,7 +9,7 @@ from marapi_model import CONTROL, STEP, NBINS, TAP_CLEAR, TAP_INDEX, TAP_DATA, S
 from marapi_model import TAP_TIMEOUT
 
 # ---------------------------------------------------------------- record codes
-GATE_NONE, GATE_RX, GATE_TX, GATE_OUT, GATE_ACT, GATE_DELAY = range(6)
+GATE_NONE, GATE_RX, GATE_TX, GATE_OUT, GATE_ACT, GATE_DELAY, GATE_GAP = range(7)
 KIND_WRITE, KIND_READ, KIND_WAIT, KIND_RESET, KIND_PACE = 1, 2, 3, 4, 5
 RESET_CORE, RESET_CONFIG = 1, 2
 FLAG_HOLD_READY, FLAG_NO_CHECK, FLAG_PROMPT, FLAG_RELEASE = 1, 2, 4, 8
@@ -529,15 +529,22 @@ class Scenario:
         resolved += [(GATE_NONE, 0)] * (2 - len(resolved))
         return [resolved[0][0] | (resolved[1][0] << 4), resolved[0][1], resolved[1][1]]
 
+    @staticmethod
+    def upper(gate):
+        """Upper halves of the two thresholds, which follow the original fields of a record."""
+        return [gate[1] >> 16, gate[2] >> 16]
+
     # ------------------------------------------------------------ files
     def hex_lines(self):
         self.resolve()
         header = [len(self.rx), len(self.tx), len(self.actions), self.taps, self.figures,
                   self.rx_density, self.tx_density, self.ready_mode,
-                  self.cycles & 0xFFFF, self.cycles >> 16]
+                  self.cycles & 0xFFFF, self.cycles >> 16,
+                  len(self.rx) >> 16, len(self.tx) >> 16, len(self.actions) >> 16]
         actions = [pack_fields(header, 16)]
         for record in self.actions[1:]:
             reset = record["reset"] or {}
+            gate = self.gate_fields(record["gates"])
             fields = [record["data"] & 0xFFFF, record["data"] >> 16, record["alt"] & 0xFFFF, record["alt"] >> 16,
                       record["mask"] & 0xFFFF, record["mask"] >> 16,
                       record["address"] | (record["kind"] << 12),
@@ -545,18 +552,20 @@ class Scenario:
                       reset.get("offset", 0), reset.get("core_ps", 0), reset.get("config_ps", 0),
                       reset.get("core_delay", 0), reset.get("config_delay", 0),
                       reset.get("next_rx", 0), reset.get("next_tx", 0),
-                      *self.gate_fields(record["gates"]), record["wait"], record["limit"]]
+                      *gate, record["wait"], record["limit"],
+                      reset.get("next_rx", 0) >> 16, reset.get("next_tx", 0) >> 16, *self.upper(gate)]
             actions.append(pack_fields(fields))
         rx = []
         for record in self.rx:
+            gate = self.gate_fields(record["gates"])
             fields = [record["data"] & 0xFFFF, record["data"] >> 16, record["expect"] & 0xFFFF, record["expect"] >> 16,
                       record["alt"] & 0xFFFF, record["alt"] >> 16,
                       record["user"] | (record["adapt"] << 2) | (record["group"] << 8),
-                      *self.gate_fields(record["gates"])]
+                      *gate, *self.upper(gate)]
             rx.append(pack_fields(fields))
         tx = []
         for record in self.tx:
-            fields = [record["data"] & 0xFFFF, (record["data"] >> 16) | (record["user"] << 4),
-                      *self.gate_fields(record["gates"])]
+            gate = self.gate_fields(record["gates"])
+            fields = [record["data"] & 0xFFFF, (record["data"] >> 16) | (record["user"] << 4), *gate, *self.upper(gate)]
             tx.append(pack_fields(fields))
         return {"act": (actions, 80), "rx": (rx, 40), "tx": (tx, 20)}
