@@ -101,7 +101,9 @@ for seed in ${seeds:-1}; do
   else
     failed=$((failed + 1))
     echo "seed $seed FAIL, log $cases/queue.log"
-    grep -m 8 "ERROR\|LATE\|%Error\|Assertion\|BENCH FAIL\|^queue: .* core cycles" "$cases/queue.log" || true
+    grep -m 1 "Assertion failed" "$cases/queue.log" || true
+    grep -m 3 "^ERROR" "$cases/queue.log" || true
+    echo "  $(grep -c "^LATE" "$cases/queue.log") late bins, $(grep "^queue: .* core cycles" "$cases/queue.log" || echo "stopped")"
   fi
 done
 echo "T = $taps: $passed passed, $failed failed"
