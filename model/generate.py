@@ -948,8 +948,8 @@ def queue_directed(s, signals, nbins):
     first = s.tx_symbol(signals.transmit(nbins))
     s.rx_symbol(signals.receive(nbins), train=1, gates={GATE_TX: first + nbins})
 
-    # Cut at 7 bins with bins 1 to 6 on cycles 12 to 17, next start beat on cycle 25. At T = 4 the
-    # write-back of the partial tap word 3 arrives while the queue holds three others.
+    # Cut at 7 bins with bins 1 to 6 on cycles 12 to 17, next start beat on cycle 25. At T = 4 a
+    # write-back can arrive while the write-back queue holds three others, and tap word 3 is lost.
     cut_pair(s, signals, 7, 12, 25, nbins)
 
     # Cut at 5 bins with bins 1 to 4 on cycles 11, 14, 15 and 16, next start beat on cycle 25. Bin 4
