@@ -232,12 +232,15 @@ that wants it:
 3. a filter read (prefetch);
 4. the read cycle of a host access.
 
-A full write-back that is alone in its queue gives way to a filter read of
-its macro. The read of word 0 that a waiting start-of-symbol bin needs goes
+A write-back that is alone in its queue gives way to a filter read of its
+macro. The read of word 0 that a waiting start-of-symbol bin needs goes
 ahead of every write-back (section 5.6), and takes the macro even from a
-read-modify-write that has already read: that write-back drops its read data
-and starts again. Otherwise a read-modify-write holds filter reads off its
-macro from its read to its write, so no filter read falls between them.
+read-modify-write that has already read. That write-back keeps its merged
+word in the write data register and writes it as a full word once the macro
+is free, so it never reads twice. Otherwise a read-modify-write holds filter
+reads off its macro from its read to its write, so no filter read falls
+between them. Every write-back is performed in order. The write-back queue
+has three entries, and the updater is never held back for it.
 
 5.3 Cleared words
 -----------------

@@ -53,7 +53,20 @@
          end
      end
  
-@@ -898,8 +912,8 @@
+@@ -891,15 +905,17 @@
+     // ------------------------------------------------------------------------
+ 
+     // Each macro goes to the write-back queue head (a write, or the read of
+-    // a read-modify-write), else the prefetcher, else the host read. A full
+-    // write gives way to the prefetcher while it is alone in the queue. At
+-    // B = 2 the write-backs walk the macros in step with the prefetcher, and
+-    // always losing would hold it to one word every two cycles. The read of
++    // a read-modify-write), else the prefetcher, else the host read. A
++    // write-back gives way to the prefetcher while it is alone in the queue.
++    // At B = 2 the write-backs walk the macros in step with the prefetcher,
++    // and always losing would hold it to one word every two cycles, and a
++    // read-modify-write would hold a macro for three just before the next
++    // symbol reads the same macro. The read of
      // word 0 that a waiting start bin needs goes ahead of every write-back.
      // The write of a read-modify-write is loaded when its read data arrives,
      // and the macro stays locked from its read to that moment, except for
@@ -64,18 +77,20 @@
      // write-back queue is waiting or running, because the two share the
      // read data select. No write-back is loaded while a host
      // read-modify-write waits for the write data register.
-@@ -912,8 +926,8 @@
+@@ -911,9 +927,9 @@
+             lock[i]           = (wb_rmw && wb_macro == 2'(i) && !rmw_yield[i]) || (host_rmw && host_macro == 2'(i));
              wb_here[i]        = wb_ready && wb_macro == 2'(i) && !lock[i];
              fetch_here[i]     = fetch_want && issue_macro == 2'(i) && !lock[i];
-             wb_first[i]       = wb_here[i] && (first_read ? !fetch_here[i] : (!wb_full || wb_backlog || !fetch_here[i]));
+-            wb_first[i]       = wb_here[i] && (first_read ? !fetch_here[i] : (!wb_full || wb_backlog || !fetch_here[i]));
 -            grant_wb_write[i] = wb_first[i] && wb_full;
 -            grant_wb_read[i]  = wb_first[i] && !wb_full;
++            wb_first[i]       = wb_here[i] && (first_read ? !fetch_here[i] : (wb_backlog || !fetch_here[i]));
 +            grant_wb_write[i] = wb_first[i] && (wb_full || wb_held);
 +            grant_wb_read[i]  = wb_first[i] && !wb_full && !wb_held;
              grant_fetch[i]    = fetch_here[i] && !wb_first[i];
              grant_host[i]     = host_want && host_macro == 2'(i) && !lock[i] && !wb_here[i] && !fetch_here[i];
          end
-@@ -931,7 +945,8 @@
+@@ -931,7 +947,8 @@
      // after the cleared flags are set.
      assign read_now   = ctrl_ce & ~ctrl_we & {TAPS{run_tap}};
      assign write_now  = ctrl_ce & ctrl_we & {TAPS{run_tap}};
@@ -85,7 +100,7 @@
      assign host_load  = pend_host & {TAPS{host_write & ~host_abort & ~clear_late}};
  
      always_ff @(posedge clk) begin
-@@ -975,7 +990,7 @@
+@@ -975,7 +992,7 @@
              pend_host  <= '0;
          end else begin
              pend_fetch <= read_now & ctrl_fetch & {TAPS{~restart & ~start_flush}};
