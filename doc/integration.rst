@@ -544,10 +544,14 @@ tables start at or below the 5 fF port load at every output.
 
 A bin waits only for a tap update that an earlier train symbol has not
 finished, and then leaves at most 12 cycles after the output of the bin
-whose update it waits for. This exceeds 8 cycles only after a train symbol
-cut short, for bins of the next symbol in a tap word that one of its last
-bins adapted: up to 16 cycles after a single symbol cut at 2 bins, and 26
+whose update it waits for. This exceeds 8 cycles only when the bin is
+transferred less than 4 cycles after that output, which a train symbol cut
+short allows: up to 16 cycles after a single symbol cut at 2 bins, and 26
 after two short train symbols back to back (interface specification,
-section 1.4). Every other bin leaves within 8 cycles. A receiver that cuts
-train symbols short must allow for that wait.
+section 1.4). The block closes a transmit symbol shorter than NBINS only
+when it takes the next transmit start beat, so the bins of its receive
+symbol can leave up to 16 cycles after their transfer (section 1.2 of the
+same), and this delay adds to the wait. Every other bin leaves within 8
+cycles. A receiver that cuts train symbols or transmit symbols short must
+allow for these delays.
 

@@ -28,9 +28,17 @@ Each transfer carries one transmit bin, I in ``tx_tdata[9:0]`` and Q in
 ``tx_tdata[19:10]``, two's complement. ``tx_tuser`` marks bin 0 of a symbol.
 Transmit symbol j must start before receive symbol j starts, and less than
 one symbol period before it. For the latency of section 1.4, the whole of
-transmit symbol j must be transferred before receive symbol j starts. The
-block writes transmit symbol j into its history only after receive symbol
-j - 1 has started. When the start beat of symbol j comes earlier, the block
+transmit symbol j must be transferred before receive symbol j starts, and
+have NBINS bins. A shorter transmit symbol is whole once the start beat of
+symbol j + 1 has been transferred. The bins of receive symbol j can then
+leave up to 16 cycles after their transfer, because the writer closes
+symbol j only when it takes that start beat. This is the largest latency
+measured at T = 2, 3 and 4 in directed and random chains of symbols of 1 to
+NBINS - 1 bins in which every receive symbol met this condition. Receive
+symbols of one bin with transmit symbols of one beat, back to back, reach
+it. The block writes transmit symbol j into its
+history only after receive symbol j - 1 has started. When the start beat of
+symbol j comes earlier, the block
 takes that beat, and at most one more beat, and then holds ``tx_tready`` low
 until receive symbol j - 1 has started. ``tx_tready`` also follows the stall
 exactly as ``rx_tready`` does.
@@ -51,9 +59,10 @@ register. Bins are never lost or duplicated under any pattern of
 -------------------------
 
 Without stalls, a receive transfer at edge 0 gives its output transfer at
-edge 6 or later, and at edge 8 at the latest when the whole transmit symbol
-was transferred before its receive start of symbol. The transmit bins of the
-current symbol are read a 12-bin word at a time, so a receive bin waits in
+edge 6 or later, and at edge 8 at the latest when its transmit symbol had
+NBINS bins and was transferred before its receive start of symbol (section
+1.2). The transmit bins of the current symbol are read a 12-bin word at a
+time, so a receive bin waits in
 the input buffer until the transmit word that holds it has been written. A
 later transmit bin therefore delays the receive bins of its 12-bin word.
 When a symbol follows the previous one without a gap and NBINS mod 12 is 1
@@ -63,28 +72,34 @@ NBINS bins, except where a bin waits for a tap update. Adaptation is
 bit-exact, so a bin that reads a tap word which a bin of an earlier train
 symbol is still adapting waits until that update has left the updater. It
 then leaves at most 12 cycles after the output transfer of the adapting bin,
-and the bins after it follow in order. The limit of edge 8 is exceeded only
-when such an adapting bin is among the last bins of a train symbol cut short
-and a bin of the next symbol in the same tap word follows it within 9
-cycles. A full symbol of NBINS bins (at least 24) is never followed that
-closely. The following table gives the largest latencies that the
-testbench's framing run measures with ``out_tready`` high.
+and the bins after it follow in order. A waiting bin therefore exceeds edge
+8 only when it is transferred less than 4 cycles after that output. After a
+transmit symbol shorter than NBINS, the delay of section 1.2 adds to the
+wait, and chains of such symbols gave waiting bins up to 18 cycles after
+the output of the adapting bin. The following table gives the largest
+latencies that the testbench's framing run measures with ``out_tready``
+high. Directed sweeps of each arrangement at T = 2, 3 and 4 give the same
+figures.
 
 ================================================ ===================
 Arrangement                                      Largest latency
 ================================================ ===================
 Train symbol cut at 2 bins after a full symbol,  16
 next start beat at once
-The same with d cycles (2 to 9) from the         18 - d
+The same with d cycles (2 to 8) from the         17 - d
 adapting bin's transfer to the waiting bin's
 Train symbol cut at 1 bin whose start bin        18
-flushed the queues, next start beat at once
+flushed the queues, next start beat at once,
+with a transmit symbol of one beat for the
+next symbol
 Train symbols of 2 bins and 1 bin, then a full   26
-symbol, back to back
+symbol, back to back, with transmit symbols of
+one beat for the last two
 ================================================ ===================
 
-Every other bin leaves at edge 8 at the latest. The wait misses the latency
-limit of the requirements, and stands as a known limitation.
+Every other bin whose transmit symbol had NBINS bins leaves at edge 8 at
+the latest. The wait and the delay after a shorter transmit symbol miss the
+latency limit of the requirements, and stand as known limitations.
 
 2 Register port
 ===============

@@ -219,7 +219,10 @@ whose update it waits for (interface specification, section 1.4). Release
 1.3 also made such bins wait for write-backs that had already left the
 updater, and closed a cut symbol's last partial word only when the next
 start bin reached U3. Every bin that waits for no update leaves within 8
-cycles.
+cycles when its transmit symbol has NBINS bins. After a shorter transmit
+symbol it can leave up to 16 cycles after its transfer, because the block
+closes that symbol only when it takes the next start beat (interface
+specification, section 1.2).
 
 7.2 How it was made
 -------------------
