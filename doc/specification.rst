@@ -285,7 +285,10 @@ never overwrites a slot that is still read, and never fills slots ahead of
 the first receive symbol. A receive bin never enters S1 before the X and W
 words that hold it are in the word queues. The reader waits for word w of the
 current transmit symbol until the writer has written it, or has closed the
-symbol shorter than that.
+symbol shorter than that. The writer closes a transmit symbol shorter than
+NBINS only when it takes the next start beat, so the bins of the matching
+receive symbol can wait for that close, even when every beat of the symbol
+came early (interface specification, section 1.2).
 
 5.6 Word queues and prefetch
 ----------------------------
@@ -319,8 +322,10 @@ has, as soon as the next bin in S1 to U3 is a start-of-symbol bin. A bin that
 needs a tap which an earlier symbol is still adapting therefore waits for that
 update and for nothing else. It leaves at most 12 cycles after the output
 of the bin whose update it waits for, which exceeds the latency limit only
-after a train symbol cut short; the interface specification, section 1.4,
-gives the largest latencies that this causes.
+when it is transferred less than 4 cycles after that output, as after a
+train symbol cut short. After a transmit symbol shorter than NBINS the
+delay of section 5.5 adds to the wait. The interface specification,
+sections 1.2 and 1.4, gives the largest latencies that these cause.
 
 5.7 Tap clear
 -------------
@@ -506,6 +511,16 @@ vectors mark every receive bin that adapts its tap word. Two faults of the sign-
 ``rx_tready`` for one cycle after each start of symbol, which gives 999 on
 every symbol. ``start_bin_held`` holds each start-of-symbol bin three more
 cycles in S0, which gives a latency of 9 cycles at an unchanged rate.
+
+The sign-off command runs the testbench at the block's T = 3 only, so the
+queue case runs the same testbench at T = 4 (``tests/taps/run.sh``, part of
+``make test``). Its vectors come from the model with four taps: a train
+symbol cut at 7 bins whose write-backs meet the next symbol's read of word
+0, a cut at 5 bins whose next symbol reads the partial word 2 right after
+it, and about 20,000 cycles of random train symbols cut within four tap
+words, with bin 1 held back, random gaps, FREEZE writes, tap reads and
+resets. Every bin is held to the rules above. Release 1.4's RTL fails the
+case on the scheduler's assertion that no write-back overflows its queue.
 
 The gate simulation check of run r16 (commit 233ed40, release 1.1) ran all
 twelve bench runs of the present testbench on the synthesised netlist and on
