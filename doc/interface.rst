@@ -29,19 +29,18 @@ Each transfer carries one transmit bin, I in ``tx_tdata[9:0]`` and Q in
 Transmit symbol j must start before receive symbol j starts, and less than
 one symbol period before it. For the latency of section 1.4, the whole of
 transmit symbol j must be transferred before receive symbol j starts, and
-have NBINS bins. A shorter transmit symbol is whole once the start beat of
-symbol j + 1 has been transferred. The bins of receive symbol j can then
-leave up to 16 cycles after their transfer, because the writer closes
-symbol j only when it takes that start beat. This is the largest latency
-measured at T = 2, 3 and 4 in directed and random chains of symbols of 1 to
-NBINS - 1 bins in which every receive symbol met this condition. Receive
-symbols of one bin with transmit symbols of one beat, back to back, reach
-it. The block writes transmit symbol j into its
-history only after receive symbol j - 1 has started. When the start beat of
-symbol j comes earlier, the block
-takes that beat, and at most one more beat, and then holds ``tx_tready`` low
-until receive symbol j - 1 has started. ``tx_tready`` also follows the stall
-exactly as ``rx_tready`` does.
+have NBINS bins. A shorter transmit symbol counts as whole once the start
+beat of symbol j + 1 has been transferred. After such a shorter transmit
+symbol, the bins of receive symbol j can leave up to 16 cycles after their
+transfer, because the writer closes symbol j only when it takes that start
+beat. Receive symbols of one bin with transmit symbols of one beat, back to
+back, reach 16. It is the largest latency measured at T = 2, 3 and 4 in
+directed, random and searched chains of symbols of 1 to NBINS - 1 bins (run
+record r23, section 5). The block writes transmit symbol j into its history
+only after receive symbol j - 1 has started. When the start beat of symbol j
+comes earlier, the block takes that beat, and at most one more beat, and
+then holds ``tx_tready`` low until receive symbol j - 1 has started.
+``tx_tready`` also follows the stall exactly as ``rx_tready`` does.
 
 1.3 Cancelled bins (out)
 ------------------------
@@ -62,24 +61,25 @@ Without stalls, a receive transfer at edge 0 gives its output transfer at
 edge 6 or later, and at edge 8 at the latest when its transmit symbol had
 NBINS bins and was transferred before its receive start of symbol (section
 1.2). The transmit bins of the current symbol are read a 12-bin word at a
-time, so a receive bin waits in
-the input buffer until the transmit word that holds it has been written. A
-later transmit bin therefore delays the receive bins of its 12-bin word.
-When a symbol follows the previous one without a gap and NBINS mod 12 is 1
-or 2, ``rx_tready`` can be low for up to 6 cycles before its start beat.
-The limit of edge 8 also holds after a receive symbol that ends before
-NBINS bins, except where a bin waits for a tap update. Adaptation is
-bit-exact, so a bin that reads a tap word which a bin of an earlier train
-symbol is still adapting waits until that update has left the updater. It
+time, so a receive bin waits in the input buffer until the transmit word
+that holds it has been written. A later transmit bin therefore delays the
+receive bins of its 12-bin word. When a symbol follows the previous one
+without a gap and NBINS mod 12 is 1 or 2, ``rx_tready`` can be low for up to
+6 cycles before its start beat. The limit of edge 8 also holds after a
+receive symbol that ends before NBINS bins, except where a bin waits for a
+tap update. Adaptation is bit-exact, so a bin that reads a tap word which a
+bin of an earlier train symbol is still adapting waits until that update has
+left the updater. When the transmit symbols have NBINS bins, the waiting bin
 then leaves at most 12 cycles after the output transfer of the adapting bin,
-and the bins after it follow in order. A waiting bin therefore exceeds edge
-8 only when it is transferred less than 4 cycles after that output. After a
-transmit symbol shorter than NBINS, the delay of section 1.2 adds to the
-wait, and chains of such symbols gave waiting bins up to 18 cycles after
-the output of the adapting bin. The following table gives the largest
-latencies that the testbench's framing run measures with ``out_tready``
-high. Directed sweeps of each arrangement at T = 2, 3 and 4 give the same
-figures.
+and the bins after it follow in order. It therefore exceeds edge 8 only when
+it is transferred less than 4 cycles after that output. After a transmit
+symbol shorter than NBINS, the delay of section 1.2 adds to the wait, and in
+chains of such symbols waiting bins left up to 18 cycles after the output of
+the adapting bin at T = 3, and 19 at T = 2. The following table gives the
+largest latencies that the arrangements beyond edge 8 reach with
+``out_tready`` high, in the testbench's framing run and in directed sweeps
+of each arrangement at T = 2, 3 and 4, which give the same figures (run
+record r23, section 5).
 
 ================================================ ===================
 Arrangement                                      Largest latency
