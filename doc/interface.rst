@@ -101,6 +101,16 @@ Every other bin whose transmit symbol had NBINS bins leaves at edge 8 at
 the latest. The wait and the delay after a shorter transmit symbol miss the
 latency limit of the requirements, and stand as known limitations.
 
+These figures hold for a bin only when the stages run at every edge from
+its transfer to its output. The stages freeze from the second edge after
+``out_tready`` is sampled low, and ``rx_tready`` falls one edge after it,
+so a bin transferred in the edge after a single low sample meets one frozen
+edge and can leave at edge 9. A stall between the output of an adapting
+bin and the end of its update also holds the update, and the bins that
+wait for it then leave up to 3 cycles later than the rules above, in the
+worst case measured with cut train symbols and random ``out_tready`` at
+T = 3 and 4 (run record r23, section 6).
+
 2 Register port
 ===============
 
