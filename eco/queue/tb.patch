@@ -49,18 +49,7 @@
  
    // ==========================================================================
    // Design under test
-@@ -92,7 +96,9 @@
-   logic [8:0]  scan_in = '0;
-   logic [8:0]  scan_out;
- 
--  marapi_ec dut (
-+  marapi_ec #(
-+    .TAPS (TAPS)
-+  ) dut (
-     .clk_core   (clk_core),
-     .clk_cfg    (clk_cfg),
-     .rst_core_n (rst_core_n),
-@@ -216,11 +222,24 @@
+@@ -216,11 +220,24 @@
        GATE_TX:    return tx_done >= threshold;
        GATE_OUT:   return out_done >= threshold;
        GATE_ACT:   return act_index >= threshold;
@@ -86,7 +75,7 @@
    // Either of two values, and the same choice for every record of a group
    function automatic bit agrees(logic [31:0] got, logic [31:0] expected, logic [31:0] other,
                                   logic [31:0] mask, int group_id);
-@@ -285,9 +304,9 @@
+@@ -285,9 +302,9 @@
      $readmemh($sformatf("%s/%s.rx.hex", cases, test_name), rx_vector);
      $readmemh($sformatf("%s/%s.tx.hex", cases, test_name), tx_vector);
      $readmemh($sformatf("%s/%s.act.hex", cases, test_name), act_vector);
@@ -99,7 +88,7 @@
      taps = int'(act_vector[0][63:48]);
      figures = int'(act_vector[0][79:64]);
      rx_density = int'(act_vector[0][95:80]);
-@@ -296,6 +315,8 @@
+@@ -296,6 +313,8 @@
      cycle_budget = 3 * longint'(act_vector[0][159:128]) + 20000;
      if (act_count < 1 || rx_count > RX_DEPTH || tx_count > TX_DEPTH || act_count > ACT_DEPTH)
        fail($sformatf("vectors of test %s are missing or too large", test_name));
@@ -108,7 +97,7 @@
  
      rx_index = 0;
      tx_index = 0;
-@@ -529,7 +550,8 @@
+@@ -529,7 +548,8 @@
  
    // A record held by GATE_DELAY must be transferred exactly that many cycles after the receive
    // transfer before it, so that the planned spacing of a cut symbol is the one the block sees.
@@ -118,7 +107,7 @@
      for (int slot = 0; slot < 2; slot++)
        if (int'(record[112 + 4 * slot +: 4]) == GATE_DELAY && rx_index >= 2 &&
            core_cycle != rx_cycle[rx_index - 2] + longint'(record[128 + 16 * slot +: 16]))
-@@ -542,8 +564,8 @@
+@@ -542,8 +562,8 @@
      bit out_fire;
      bit rx_fire;
      bit tx_fire;
@@ -129,7 +118,7 @@
  
      rx_done = rx_index;
      tx_done = tx_index;
-@@ -618,8 +640,8 @@
+@@ -618,8 +638,8 @@
      // Receive stream
      if (!rx_busy && rx_index < rx_count) begin
        record = rx_vector[rx_index];
@@ -140,7 +129,7 @@
            int'(next_random(core_random) % 256) < rx_density + 1) begin
          rx_busy = 1'b1;
          rx_tdata = record[31:0];
-@@ -639,8 +661,8 @@
+@@ -639,8 +659,8 @@
      // Transmit stream
      if (!tx_busy && tx_index < tx_count) begin
        beat = tx_vector[tx_index];
@@ -151,7 +140,7 @@
            int'(next_random(core_random) % 256) < tx_density + 1) begin
          tx_busy = 1'b1;
          tx_tdata = beat[19:0];
-@@ -722,7 +744,7 @@
+@@ -722,7 +742,7 @@
    endtask
  
    task automatic check_output();
@@ -160,7 +149,7 @@
      int latency;
      int limit;
      bit waits;
-@@ -839,7 +861,7 @@
+@@ -839,7 +859,7 @@
    typedef enum int {ACTION_IDLE, ACTION_ACCESS, ACTION_WAIT, ACTION_RESET} action_state_t;
  
    action_state_t action_state;
@@ -169,7 +158,7 @@
    int unsigned   cfg_random;
    bit            access_open;
    bit            access_resolved;
-@@ -886,7 +908,7 @@
+@@ -886,7 +906,7 @@
      return delay;
    endfunction
  
@@ -178,7 +167,7 @@
      int  which;
      real core_at;
      real config_at;
-@@ -899,8 +921,8 @@
+@@ -899,8 +919,8 @@
          fork
            if (which[0]) begin
              #(core_at);
@@ -189,7 +178,7 @@
              core_jump = 1'b1;
              rst_core_n = 1'b0;
              #(clear_of_sampling(real'(record[159:144]) / 1000.0));
-@@ -1015,8 +1037,8 @@
+@@ -1015,8 +1035,8 @@
        return;
      end
      action = act_vector[act_index];

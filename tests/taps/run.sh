@@ -32,11 +32,25 @@ done
 # ---------------------------------------------------------------- build
 # The options are those of the sign-off bench build, with the kit's cells
 # replaced by the project's own models as in the four-state check.
+#
+# The bench never overrides the block's parameters, so the block is built
+# from a copy of the RTL whose top default is T, and the bench is told T
+# through its own parameter to check the vectors against it.
+mkdir -p "$work/rtl_t$taps"
 rtl=
 for file in $(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
             build/src/tb/marapi_ec_tb.sv; do
   test -f "$root/$file" || { echo "TAPS FAIL: no source $file (make source writes it)"; exit 1; }
-  rtl="$rtl $root/$file"
+  case $(basename "$file") in
+    marapi_ec.sv)
+      copy=$work/rtl_t$taps/marapi_ec.sv
+      sed "s/^\( *parameter int TAPS *= *\)3\b/\1$taps/" "$root/$file" > "$copy"
+      grep -q "^ *parameter int TAPS *= *$taps\b" "$copy" \
+        || { echo "TAPS FAIL: no TAPS default of 3 in $file to set to $taps"; exit 1; }
+      rtl="$rtl $copy" ;;
+    *)
+      rtl="$rtl $root/$file" ;;
+  esac
 done
 for model in fakeram7_256x256.v ICGx2_ASAP7_75t_L.v; do
   test -f "$root/tests/models/$model" || { echo "TAPS FAIL: no model tests/models/$model"; exit 1; }
