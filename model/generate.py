@@ -428,6 +428,26 @@ def host_access():
     s.rx_symbol(signals.receive(nbins), train=1)
     s.claim("changed", kept + [landed], s.read_taps([50, 77]) + [s.tap_read(64, 0)])
     check_status(s)
+
+    # Host writes that hold the write-back queue where a symbol ends. At 25 bins tap words 7 and 8
+    # leave the updater in successive cycles, and a host write that takes macro 1 just before them
+    # keeps both in the queue. The next symbol, started a few cycles after the last bin, then asks
+    # for word 4 on macro 1, and word 7 must go first because it is not alone. The writes go to word
+    # 10, which no symbol trains. The gap and the offset from the first output are varied, because
+    # the clk_cfg phase decides the cycle in which each write takes the macro.
+    s.pace(255, 255, READY_HIGH)
+    nbins = 25
+    s.write(NBINS, nbins)
+    for index, (gap, offset) in enumerate(itertools.product((4, 5, 6), (3, 5, 7))):
+        first = s.tx_symbol(signals.transmit(nbins))
+        start = s.rx_symbol(signals.receive(nbins), train=1, gates={GATE_TX: first + nbins})
+        s.running_tap_write(30 + index % 3, index // 3, rng.randint(-8192, 8191), rng.randint(-8192, 8191),
+                            gates={GATE_OUT: start + offset})
+        following = s.tx_symbol(signals.transmit(nbins))
+        s.rx_symbol(signals.receive(12), train=1, gates={GATE_TX: following + nbins, GATE_GAP: gap})
+        s.settle()
+    s.read_taps([30, 31, 32])
+    check_status(s)
     return s
 
 

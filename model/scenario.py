@@ -151,6 +151,15 @@ class Scenario:
         self.write(TAP_INDEX, bin_index | (tap << 16))
         return self.write(TAP_DATA, model.pack(real, imag, 14, 16), **options)
 
+    def running_tap_write(self, bin_index, tap, real, imag, gates):
+        """A host tap write made while the streams run, to a word that no symbol trains until it lands."""
+        self.write(TAP_INDEX, bin_index | (tap << 16), gates=gates)
+        data = model.pack(real, imag, 14, 16)
+        index = self.action(KIND_WRITE, TAP_DATA, data, gates=gates)
+        self.program.append(("write", index, TAP_DATA, data))
+        self.cycles += 120
+        return index
+
     def tap_read(self, bin_index, tap):
         self.write(TAP_INDEX, bin_index | (tap << 16))
         return self.read(TAP_DATA)
