@@ -569,7 +569,12 @@ follow from sections 5.8 and 7 and from the interface specification.
 The mutant check on the present RTL catches 28 of 30 mutants over all modules
 and 17 of 20 in control logic, and proves mutants 10 and 98 equivalent itself.
 Earlier draws were made on older RTL and numbered their mutants differently,
-so their survivors are not carried over.
+so their survivors are not carried over. A write-back goes ahead of a fetch
+of its macro only with another write-back queued behind it, which none of
+the earlier runs reached. The host run therefore ends with symbols of 25
+bins, whose last two tap words are written back in successive cycles while
+a host write holds their macro and the next symbol's fetch waits for it.
+Mutant 5, which grants the fetch as well, is caught there.
 
 The five survivors of the present draw are equivalent, because the change
 cannot reach an output from reset. Each reason rests on invariants that the
@@ -584,7 +589,7 @@ survivors with their status.
 ===== ======================== ===== ============================== ==========================================
 No.   Module                   Line  Change                         Status
 ===== ======================== ===== ============================== ==========================================
-20    marapi_hist_writer       351   ``close_symbol`` stuck at 0    Equivalent. A symbol that a start beat
+19    marapi_hist_writer       351   ``close_symbol`` stuck at 0    Equivalent. A symbol that a start beat
                                      in ``ended_next``              closes early never sets ``slot_closed``,
                                                                     which only the history reader reads, in
                                                                     ``own_ready`` and ``first_ready``. A proof
@@ -599,7 +604,7 @@ No.   Module                   Line  Change                         Status
                                                                     word count in ``first_ready`` is nonzero
                                                                     unless the length is zero. Neither
                                                                     decision depends on the flag.
-23    marapi_tap_scheduler     426   Address bit 0 inverted in the  Equivalent. At a flush entry 2 keeps its
+22    marapi_tap_scheduler     427   Address bit 0 inverted in the  Equivalent. At a flush entry 2 keeps its
                                      flush's clear of               forwarded-lane flags. The flags of entry
                                      ``entry_forward``, so the      2 are read only while it is filled or is
                                      clear of entry 2 goes to an    the head, and a flush leaves it free. A
@@ -618,7 +623,7 @@ No.   Module                   Line  Change                         Status
                                                                     flags. A pass bin has its taps zeroed,
                                                                     and the W of a bubble travels with a
                                                                     clear valid and train flag to no output.
-90    marapi_tap_scheduler     423   Constant 0 inverted in the     Equivalent, as 23. At a flush entry 2
+90    marapi_tap_scheduler     424   Constant 0 inverted in the     Equivalent, as 22. At a flush entry 2
                                      ``start_flush`` branch, which  keeps its flags and adds the lanes of its
                                      enables the copy from the      copy, and the same proof covers any value
                                      write-back queue into entry 2  that a flush leaves in them.
