@@ -80,7 +80,11 @@ export MACRO_ROWS_HALO_Y = 2.16
 export MARAPI_CHIP_GRID_PITCH = 24.0
 
 # ---------------------------------------------------------------- placement
-export PLACE_DENSITY          = 0.40
+# Global placement converges at an overflow of 0.1 and then spreads the cells
+# over the core at the target density. At 0.40, just above the minimum of
+# 0.37, run r23 placed the write-back queue and the updater's word register so
+# widely that their gated clock leaves reached 408 ps at SS after routing.
+export PLACE_DENSITY          = 0.50
 export POST_GLOBAL_PLACE_TCL  = $(MARAPI_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(MARAPI_FLOW)/place_check.tcl
 
