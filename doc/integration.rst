@@ -30,17 +30,18 @@ clk_cfg   250 MHz   register port                      none
 
 Insertion delay is the latest arrival of the rising edge at a register or
 SRAM clock pin, counted from the clk_core pin with the 5% derate, and skew is
-the spread of those arrivals. The project's clock report of run r21 measures
+the spread of those arrivals. The project's clock report of run r24 measures
 them on the final layout and the sign-off extraction of the same run, over
-8,245 sinks. Both modes give the same figures, which are listed in the
-following table, all within the limits.
+8,246 sinks. Both modes give the same figures, which are listed in the
+following table. The insertion delay at SS misses the limit of 350 ps
+(release notes, section 8.3).
 
 ====== ==================== =========
 Corner Insertion delay (ps) Skew (ps)
 ====== ==================== =========
-SS     336.1                65.4
-TT     268.2                51.6
-FF     232.9                49.8
+SS     371.4                67.5
+TT     298.3                58.7
+FF     261.8                54.2
 ====== ==================== =========
 
 Each reset is asserted asynchronously and released synchronously inside the
@@ -87,33 +88,33 @@ the drops of the levels add.
 4.2 Power
 ---------
 
-The power of run r21 is that of the sign-off command on the final netlist
+The power of run r24 is that of the sign-off command on the final netlist
 with its extracted parasitics, at TT in the functional mode. The activity is
 taken from the testbench's workload run (``+test=workload``), in which the
 inputs are valid every cycle and ``out_tready`` stays high, with clk_core at
 0.976 ns and clk_cfg at 4 ns over 9,599.4 ns. The run annotates every one of
-the 230,683 pins, clock pins included, so gated clocks count. It has no cell
+the 232,020 pins, clock pins included, so gated clocks count. It has no cell
 delays, so glitch power is not counted. The power is given in the following
 table.
 
 ================================ ==========
 Part                             Power (mW)
 ================================ ==========
-Clock tree                       9.32
+Clock tree                       9.35
 Flip-flops                       8.00
-Logic                            9.28
-SRAMs, six                       47.78
-Total                            74.38
+Logic                            8.99
+SRAMs, six                       47.79
+Total                            74.12
 ================================ ==========
 
 The specification counts each SRAM at 5 mW. These 30.00 mW are added to the
-17.78 mW of the SRAMs' Liberty view in the SRAM figure. Leakage is 0.89 mW of the
-total, and the workload run takes 714.0 nJ.
+17.79 mW of the SRAMs' Liberty view in the SRAM figure. Leakage is 0.88 mW of the
+total, and the workload run takes 711.5 nJ.
 
 4.3 Static drop
 ---------------
 
-The static drop of run r21 is that of the sign-off command at the power of
+The static drop of run r24 is that of the sign-off command at the power of
 section 4.2, with ideal supplies on the M9 supply pins (10 VDD and 11 VSS
 straps). The drops are given in the following table, with the share of the
 block's 2% that they take.
@@ -121,8 +122,8 @@ block's 2% that they take.
 ====== =============== ===== =============
 Rail   Drop of 0.7 V   mV    Share of 2%
 ====== =============== ===== =============
-VDD    0.87%           6.11  44%
-VSS    0.83%           5.78  41%
+VDD    0.97%           6.77  48%
+VSS    0.78%           5.49  39%
 ====== =============== ===== =============
 
 5 Test
@@ -141,9 +142,9 @@ The scan flip-flop of the kit has only an inverted output, so every stage of
 a chain inverts, and a chain's output is true or inverted according to its
 length and the inverters that the flow added between its stages.
 
-The project's scan shift check of run r21 traces the chains in the final
+The project's scan shift check of run r24 traces the chains in the final
 netlist and shifts a pattern through each of them at 200 MHz. Every chain
-passes. The chains of run r21 are given in the following table, where the
+passes. The chains of run r24 are given in the following table, where the
 output is the bit at ``scan_out`` against the bit shifted in at ``scan_in``.
 
 ===== ======== ========== ===========
@@ -151,14 +152,14 @@ Chain Clock    Flip-flops Output
 ===== ======== ========== ===========
 0     clk_core 1,028      true
 1     clk_core 1,029      inverted
-2     clk_core 1,028      true
+2     clk_core 1,029      inverted
 3     clk_core 1,029      inverted
-4     clk_core 1,029      inverted
-5     clk_core 1,028      true
+4     clk_core 1,028      true
+5     clk_core 1,029      inverted
 6     clk_core 1,029      inverted
 7     clk_core 1,029      inverted
 8     clk_cfg  114        true
-All            8,343
+All            8,344
 ===== ======== ========== ===========
 
 The 18 flip-flops with an asynchronous reset (the reset and handshake
@@ -216,8 +217,8 @@ and layer where it is placed (M4 and M5), and the VDD and VSS pins as the
 M9 straps at the chip grid's pitch of 24 um (10 VDD and 11 VSS straps). It
 obstructs M1 to M7 over the whole outline and, on M8, the 16 supply straps
 of the block. M9 carries only the supply pins. The netlist with physical
-cells holds 172,471 instances, of which 110,252 have no signal pin, and
-8,343 scan flip-flops. The kit has one set of extraction rules, so the three
+cells holds 171,148 instances, of which 108,918 have no signal pin, and
+8,344 scan flip-flops. The kit has one set of extraction rules, so the three
 SPEF files hold the same parasitics and the corners differ by their cell
 libraries only.
 
@@ -243,7 +244,7 @@ registers with the same mean arrival can differ in each by more than 1 ps.
 in one session for each corner and mode as in sign-off, and the SDC is
 built again whenever the netlist or the parasitics change. A top that
 instantiates the block puts the instance's name in front of the pin. The
-registers of run r21 are given in the following table, with the largest
+registers of run r24 are given in the following table, with the largest
 difference of their arrivals from those of sign-off's registers. Both modes
 give the same registers.
 
@@ -264,13 +265,14 @@ hand-off SDC of each mode in ``sta``, with the driving cell of the block's
 sign-off on the inputs so that both sides see the same transitions. It
 times the same netlist and SPEF with the flow's own constraints as sign-off
 reads them, and fails where the worst setup or hold slack of a port group
-differs from sign-off's by more than 1 ps. That tolerance lies above the
-0.62 ps by which the clk_core register misses sign-off's at one corner, and
-far below any margin that the top budgets from. The sign-off figures equal
+differs from sign-off's by more than 1 ps. In run r24 the clk_core
+reference register misses sign-off's mean arrival by 1.61 ps, so 30 port
+groups differ by up to 1.61 ps and the check fails (release notes, section
+8.3). The difference is far below any margin that the top budgets from. The sign-off figures equal
 those of the sign-off run's own reports wherever these name the port, which
 they do for every output.
 
-The following table gives the worst slack of each port group in run r21,
+The following table gives the worst slack of each port group in run r24,
 in ps, as sign-off times it, and the largest difference of the hand-off
 SDC's slack from it over the four figures of the row, positive where the
 hand-off SDC is looser.
@@ -278,26 +280,26 @@ hand-off SDC is looser.
 ==================================== ========== ======== ======= ======== ======= ==========
 Ports                                Mode       SS setup SS hold FF setup FF hold Difference
 ==================================== ========== ======== ======= ======== ======= ==========
-rx_tdata, rx_tuser, rx_tvalid        func       58.0     60.2    273.6    15.7    0.62
-rx_tready                            func       277.8    224.3   414.4    117.6   -0.62
-tx_tdata, tx_tuser, tx_tvalid        func       42.1     57.7    162.4    21.3    0.62
-tx_tready                            func       200.6    162.3   301.1    91.5    -0.62
-out_tready                           func       72.7     66.1    270.4    19.9    0.62
-out_tdata, out_tuser, out_tvalid     func       327.4    89.0    407.8    45.0    -0.62
-cfg_req, cfg_we, cfg_addr, cfg_wdata func       1740.0   41.6    1986.5   13.3    -0.04
-cfg_ack, cfg_rdata                   func       2130.6   96.0    2205.7   45.3    -0.04
-scan_en, scan_in                     func       303.2    51.8    428.7    17.4    0.59
-scan_out                             func       281.5    134.7   404.5    67.3    -0.59
-rx_tdata, rx_tuser, rx_tvalid        scan_shift 2471.4   60.2    2687.0   15.7    0.62
-rx_tready                            scan_shift 2691.2   224.3   2827.8   117.6   -0.62
-tx_tdata, tx_tuser, tx_tvalid        scan_shift 2595.5   57.7    2715.8   21.3    0.62
-tx_tready                            scan_shift 2754.0   162.3   2854.6   91.5    -0.62
-out_tready                           scan_shift 2536.1   66.1    2733.9   19.9    0.62
-out_tdata, out_tuser, out_tvalid     scan_shift 2790.8   89.0    2871.2   45.0    -0.62
-cfg_req, cfg_we, cfg_addr, cfg_wdata scan_shift 2340.0   41.6    2586.5   13.3    -0.04
-cfg_ack, cfg_rdata                   scan_shift 2730.6   96.0    2805.7   45.3    -0.04
-scan_en, scan_in                     scan_shift 2060.5   51.8    2372.1   17.4    0.60
-scan_out                             scan_shift 2694.9   134.7   2793.3   67.3    -0.14
+rx_tdata, rx_tuser, rx_tvalid        func       78.6     64.7    250.8    12.3    1.60
+rx_tready                            func       327.5    175.7   424.8    106.1   -1.60
+tx_tdata, tx_tuser, tx_tvalid        func       51.3     37.3    197.5    15.4    1.61
+tx_tready                            func       197.5    167.4   291.2    101.0   -1.61
+out_tready                           func       57.5     74.5    253.4    18.1    1.61
+out_tdata, out_tuser, out_tvalid     func       276.9    103.7   379.5    55.5    -1.61
+cfg_req, cfg_we, cfg_addr, cfg_wdata func       1716.6   45.6    1970.5   13.9    0.10
+cfg_ack, cfg_rdata                   func       2092.0   95.7    2193.1   47.3    -0.11
+scan_en, scan_in                     func       331.1    37.6    425.6    5.8     1.61
+scan_out                             func       289.6    136.9   406.3    69.9    -1.61
+rx_tdata, rx_tuser, rx_tvalid        scan_shift 2492.0   64.7    2664.2   12.3    1.61
+rx_tready                            scan_shift 2740.9   175.7   2838.3   106.1   -1.61
+tx_tdata, tx_tuser, tx_tvalid        scan_shift 2604.8   37.3    2750.9   15.4    1.61
+tx_tready                            scan_shift 2750.9   167.4   2844.6   101.0   -1.61
+out_tready                           scan_shift 2520.9   74.5    2716.8   18.1    1.61
+out_tdata, out_tuser, out_tvalid     scan_shift 2740.4   103.7   2842.9   55.5    -1.61
+cfg_req, cfg_we, cfg_addr, cfg_wdata scan_shift 2316.6   45.6    2570.5   13.9    0.10
+cfg_ack, cfg_rdata                   scan_shift 2692.0   95.7    2793.1   47.3    -0.11
+scan_en, scan_in                     scan_shift 1842.9   37.6    2298.8   5.8     1.61
+scan_out                             scan_shift 2693.0   136.9   2780.9   69.9    -0.99
 ==================================== ========== ======== ======= ======== ======= ==========
 
 The SDC of the views first built from run r16 gave the budgets against the
@@ -328,7 +330,7 @@ identical, byte for byte, to those built with budgets against the clock
 pins.
 
 The following table gives the models of run r16 (release 1.1) beside the
-port budgets. The models of run r21 pass the project's models check, which
+port budgets. The models of run r24 pass the project's models check, which
 reads every arc at the specification's 5 fF load, and are not tabled here.
 An input figure is the setup and hold, in ps, before and after the rising
 edge at the block's clock pin. An output figure is the largest
@@ -555,3 +557,43 @@ same), and this delay adds to the wait. Every other bin leaves within 8
 cycles. A receiver that cuts train symbols or transmit symbols short must
 allow for these delays.
 
+12 Release 1.5
+==============
+
+Release 1.5 is laid out again from its RTL (run r24). ``make source``
+applies, after the patches of release 1.4, the patches under
+``eco/queue/``, which mend the tap scheduler's write-back queue. A
+write-back that is alone in its queue now gives way to a filter read of
+its macro, and a read-modify-write that loses its macro to the read of
+word 0 keeps its merged word and writes it as a full word once the macro
+is free (block specification, section 5.2). The function, the registers
+and ID version 0x02 are those of release 1.4.
+
+12.1 What changes at the boundary
+---------------------------------
+
+No port, register or pin changes. The pins, their order, the outline, the
+grid and the LEF are those of release 1.1. The mend changes timing only
+inside the block. The scan chains hold 8,344 flip-flops, one more than
+release 1.4's, for the scheduler's flag of a held write-back. The clock,
+power, drop and scan figures of sections 2, 4 and 5, the timing models and
+the hand-off SDC are those of run r24 (section 7).
+
+12.2 Latency
+------------
+
+Without stalls, a bin leaves at edge 8 at the latest when its transmit
+symbol had NBINS bins and was transferred before its receive start of
+symbol. A bin that reads a tap word which a bin of an earlier train symbol
+is still adapting waits for that update. With transmit symbols of NBINS
+bins it then leaves at most 12 cycles after the output of the adapting
+bin, which exceeds edge 8 only when it was transferred less than 4 cycles
+after that output. After a transmit symbol shorter than NBINS, the bins of
+its receive symbol can leave up to 16 cycles after their transfer, and
+this delay adds to the wait (up to 18 cycles after the adapting bin's
+output at T = 3). The largest latency measured is 26 cycles, for a full
+symbol after train symbols of 2 bins and 1 bin back to back with transmit
+symbols of one beat. A bin transferred in the edge after a single low
+sample of ``out_tready`` can leave at edge 9, and a stall during an update
+delays the bins that wait for it by up to 3 cycles. These rules are those
+of the interface specification, sections 1.2 and 1.4.

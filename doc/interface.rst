@@ -36,7 +36,7 @@ transfer, because the writer closes symbol j only when it takes that start
 beat. Receive symbols of one bin with transmit symbols of one beat, back to
 back, reach 16. It is the largest latency measured at T = 2, 3 and 4 in
 directed, random and searched chains of symbols of 1 to NBINS - 1 bins (run
-record r23, section 5). The block writes transmit symbol j into its history
+record r24, section 5). The block writes transmit symbol j into its history
 only after receive symbol j - 1 has started. When the start beat of symbol j
 comes earlier, the block takes that beat, and at most one more beat, and
 then holds ``tx_tready`` low until receive symbol j - 1 has started.
@@ -79,7 +79,7 @@ the adapting bin at T = 3, and 19 at T = 2. The following table gives the
 largest latencies that the arrangements beyond edge 8 reach with
 ``out_tready`` high, in the testbench's framing run and in directed sweeps
 of each arrangement at T = 2, 3 and 4, which give the same figures (run
-record r23, section 5).
+record r24, section 5).
 
 ================================================ ===================
 Arrangement                                      Largest latency
@@ -109,7 +109,7 @@ edge and can leave at edge 9. A stall between the output of an adapting
 bin and the end of its update also holds the update, and the bins that
 wait for it then leave up to 3 cycles later than the rules above, in the
 worst case measured with cut train symbols and random ``out_tready`` at
-T = 3 and 4 (run record r23, section 6).
+T = 3 and 4 (run record r24, section 6).
 
 2 Register port
 ===============

@@ -5,6 +5,15 @@ Marapi-EC release notes
 1 Status
 ========
 
+Release 1.5 of ``marapi_ec`` is the final database of run r24, a single
+``make signoff`` from a clean checkout of commit d1490f7 into an empty
+build folder (runs/r24_signoff.rst), laid out again from the RTL with the
+write-back queue mend. Its views and recorded figures are those of commit
+6ca557c. Its recording run (r24r) ended SIGNOFF FAIL with 28 checks
+passing and clock pin slew failing, and the project's clock report and
+hand-off timing check fail, so release 1.5 is not signed off (section 8.3).
+Setup at SS is +12.9 ps and hold at FF +2.3 ps, in both modes.
+
 Release 1.4 of ``marapi_ec`` is the final database of run r21, which redid
 the ECO stage and everything after it in the build folder of run r20, a
 single ``make signoff`` from a clean checkout of commit 99d552d into an
@@ -65,7 +74,7 @@ the GDS, an abstract LEF with pins on M4 and M5 and supply pins on M9, the
 gate netlist with the scan chains stitched and a second one with physical
 cells, SPEF at SS, TT and FF, the SDC of each mode, and Liberty timing
 models at SS, TT and FF. The LEF and the three models under ``views/`` are
-those of run r21 (release 1.4), which its recording run compared with the
+those of run r24 (release 1.5), which its recording run compared with the
 build of its ``make signoff``. Release 1.1's are in the history at its tag.
 
 3 Figures of run r16
@@ -259,3 +268,68 @@ The following limitations are known.
 * The clock pin slew at TT is 56.5 ps against the limit of 60, on the
   tap scheduler's write data register, whose eight leaf loads lie 70 um
   apart.
+
+8 Release 1.5
+=============
+
+8.1 Change
+----------
+
+The function and the stated latency are release 1.4's at T = 3, where a
+few bins now leave a cycle earlier (run record r24, section 5). The tap
+scheduler's write-back queue is mended for every T. A read-modify-write
+that yields its macro to the read of word 0 for a waiting start bin keeps
+its merged word and writes it once the macro is free, instead of reading
+again, and a write-back that is alone in its queue gives way to a filter
+read of its macro (specification, section 5.2). At T = 4, release 1.4 could
+overwrite a queued write-back after a train symbol cut short, so a tap word
+and later outputs were wrong, and the partial last word of such a symbol
+could hold the next symbol's bins 4 and 5 to edge 9. Neither was seen at
+T = 2 or 3. The documents now also state
+the latency after a transmit symbol shorter than NBINS, the condition of
+the wait for a tap update, and the latency of a bin that meets the last
+frozen edge of a stall (interface specification, sections 1.2 and 1.4).
+
+8.2 How it was made
+-------------------
+
+``make source`` applies, after the patches of release 1.4, the patches
+``eco/queue/rtl.patch`` (tap scheduler) and ``eco/queue/tb.patch`` (the
+bench's own TAPS parameter, deeper vector memories and a gap gate). The
+queue case (``tests/taps/run.sh`` in ``make test``) runs the bench at
+T = 4 and fails on release 1.4's RTL. The host run gained a part that
+holds two write-backs behind a host write while a fetch waits for their
+macro. The placement density is 0.50 instead of 0.40: at 0.40 the
+placement of run r23 spread the write-back queue and the updater's word
+register so far that their gated clock leaves reached 408.7 ps at SS
+after routing, against the limit of 350 (run record r24, section 7).
+
+8.3 Known limitations
+---------------------
+
+The following limitations are known.
+
+* The latency limit of 8 cycles is missed by a bin that waits for a tap
+  update after a train symbol cut short (up to 26 cycles in the framing
+  run) and by the bins after a transmit symbol shorter than NBINS (up to
+  16 measured). The item is ``latency_wait`` in signoff/pending.
+* The testbench takes a bin as unstalled when ``out_tready`` is high from
+  its transfer to its output. A bin transferred in the edge after a low
+  sample meets one frozen edge, and random runs with cut symbols give such
+  bins 9 cycles, and up to 3 more for bins whose update a stall held (run
+  record r24, section 6). The twelve runs of the bench have none.
+* The queue case is the only bench input run at T = 2 or 4. The host,
+  register and clamp cases run at T = 3 only.
+* 16 cycles after a short transmit symbol is the largest latency measured
+  in searches at T = 2, 3 and 4, not a proven bound, and 17 was measured
+  at T = 2 when an earlier symbol was not whole.
+* Five mutants of the draw survive and are proved equivalent by the
+  project's invariant proofs (specification, section 10.2).
+* Figures that rest on the SRAM's typical-only timing view are estimates,
+  as in earlier releases (section 4).
+* The layout of run r24 misses three targets: clock pin slew at TT (65.8
+  ps against 60, one pin), clk_core insertion delay at SS (371.4 ps
+  against 350) and hand-off port timing (1.61 ps from sign-off against
+  1.0). They stand in signoff/pending (run record r24, section 7).
+* No single ``make signoff`` of a release 1.5 commit has ended SIGNOFF
+  PASS, so release 1.5 is not signed off.

@@ -512,7 +512,7 @@ figure takes a bin as unstalled when ``out_tready`` is high from its
 transfer to its output, which misses the frozen edge that a low sample in
 the edge before the transfer gives (interface specification, section 1.4).
 None of the twelve runs has a bin late for that reason, and random runs
-with cut symbols and random ``out_tready`` do (run record r23, section 6). Two faults of the sign-off configuration show the workload run failing. ``rx_bubble_per_symbol`` lowers
+with cut symbols and random ``out_tready`` do (run record r24, section 6). Two faults of the sign-off configuration show the workload run failing. ``rx_bubble_per_symbol`` lowers
 ``rx_tready`` for one cycle after each start of symbol, which gives 999 on
 every symbol. ``start_bin_held`` holds each start-of-symbol bin three more
 cycles in S0, which gives a latency of 9 cycles at an unchanged rate.

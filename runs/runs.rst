@@ -64,6 +64,11 @@ r20     99d552d     GDS with ECO stage, +25.9      0           +8.0      0      
                     full sign-off
 r21     5c7c8c2     ECO stage again,    +30.1      0           +9.4      0          0       8,864
                     full sign-off
+r22     96fa54d     tree stage, stopped -230.2     -5.159      -         -          -       8,460
+r23     e6459e7     ECO stage, its      -25.7      -0.105      -0.0      0          0       9,117
+                    route killed
+r24     d1490f7     GDS with ECO stage, +12.9      0           +2.3      0          0       8,889
+                    full sign-off
 ======= =========== =================== ========== =========== ========= ========== ======= ===============
 
 Run r02 was placed from the working tree of commit 6a060bf, with the tap
@@ -134,3 +139,14 @@ same slack and area as r20's. r20 is make signoff from a clean checkout of
 99d552d into an empty build folder. r21 is make signoff at 5c7c8c2 in
 r20's build folder, which redid only the ECO stage and what follows; its
 recording run and release run both ended SIGNOFF PASS.
+
+Runs r22, r23 and r24 are recorded in runs/r24_signoff.rst. r22 is make
+signoff from a clean checkout of 96fa54d, stopped in its tree stage when
+the scheduler's arbitration changed; its figures are those of detailed
+placement. r23 is make signoff from a clean checkout of e6459e7; its
+figures are those of the routed base flow, before the ECO stage, whose
+routing the kernel ended for want of memory while r24 ran beside it. r24
+is make signoff from a clean checkout of d1490f7 into an empty build
+folder, at placement density 0.50; its figures are the sign-off
+command's, and its recording run r24r at 6ca557c ended SIGNOFF FAIL on
+clock pin slew.
