@@ -264,8 +264,10 @@ register tree's root to balance it against the clock gates' tree:
    clkbuf_regs_0_clk_core/Y                        1147.2 (clock edge at 976.6)
    u_bin_sequencer/bin_index[0]$_SDFFE_PN0P_/CLK  1271.5
 
-The own clock report and the sign-off command then measured, on r24's
-final database and extraction:
+The tree builder's latency balancing (``Balancing latency for clock
+clk_core``) inserted 39 delay buffers in r24, 42 in r23 and 28 in r20. The
+own clock report and the sign-off command then measured, on r24's final
+database and extraction:
 
 .. code-block:: text
 
