@@ -98,15 +98,33 @@ export MIN_CLK_ROUTING_LAYER = M5
 # insertion delay from the southwest corner low. On the placed netlist of run r06,
 # with placement parasitics at SS, the LVT list BUFx12f, BUFx8 and BUFx4
 # reached the registers at 339 to 459 ps; this one at 265 to 370 ps.
-# -balance_levels keeps the number of levels above the clock gates alike.
 # The SRAM clock pins are taken off the builder and hung on the register
 # tree after it (clock_tree.tcl), each on a buffer of its own.
+# The builder puts the clock gates on a tree of their own and balances the
+# register tree against it with delay buffers before its root. On run r24,
+# with the builder's default clusters of up to 4 gates over up to 168 um,
+# that tree reached the gates' clock pins at 228 ps on average (placement
+# parasitics, SS), seven BUFx16f (about 111 ps) went before the register
+# tree's root, and the project's clock report read 371.4 ps of insertion
+# against 350. In the tree trials on r24's placement (run record r25,
+# section 2), clusters of up to 10 gates within 60 um took the gates'
+# clock pins to 195 ps on average, and the sinks after clock_tree.tcl's
+# balancing lay from 281 to 310 ps, against 316 to 353 ps. Two ways to do
+# without the gates' tree failed there: removing the builder's delay
+# buffers, and -no_insertion_delay with each late gate fed from an
+# earlier net through a tap buffer. Either left the gated registers 80 ps
+# or more behind the free ones, and feeding the gates from earlier nets
+# loaded those nets until the free registers' median rose by 28 to 190 ps.
 export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE       = 30
 export CTS_CLUSTER_DIAMETER   = 60
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_GATE_CLUSTER_SIZE     = 10
+export CTS_GATE_CLUSTER_DIAMETER = 60
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                                 -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                                -macro_clustering_size $(CTS_GATE_CLUSTER_SIZE) \
+                                -macro_clustering_max_diameter $(CTS_GATE_CLUSTER_DIAMETER) \
                                 -buf_list {$(CTS_BUF_LIST)}
 export MARAPI_CTS_SRAM_BUFFER = BUFx12f_ASAP7_75t_SL
 export MARAPI_CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_SL

@@ -157,6 +157,44 @@ proc marapi_skew_late_sinks {} {
     }
 }
 
+# ---------------------------------------------------------------- launch moves
+# A register moved up the tree joins a net whose extracted parasitics do
+# not yet include its wire, so the timer cannot judge its clock pin slew.
+# On run r24 the launch move of u_tap_scheduler/pend_zero[0] onto
+# clknet_3_4_0_clk_core_regs, an upper net that then spanned 147.7 um,
+# gave 65.8 ps of clock pin slew at TT against 60. A move is allowed only
+# where the register stands within MARAPI_ECO_LEAF_OFFSET um of the net's
+# driver (the bound that the leaf buffers keep to their registers) and the
+# net with the register spans at most MARAPI_CTS_LEAF_SPAN um (the tree
+# stage's bound for leaf nets). Returns "" or the reason for refusing.
+proc marapi_skew_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc marapi_skew_reach {net iterm} {
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [marapi_skew_point $iterm] px py
+    set xs [list $px]
+    set ys [list $py]
+    set driver ""
+    foreach other [$net getITerms] {
+        lassign [marapi_skew_point $other] x y
+        lappend xs $x
+        lappend ys $y
+        if {[$other isOutputSignal]} { set driver [list $x $y] }
+    }
+    if {[llength [$net getBTerms]] || $driver eq ""} { return "the net is not driven by a cell" }
+    lassign $driver dx dy
+    set offset [expr {double(abs($dx - $px) + abs($dy - $py)) / $unit}]
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $unit}]
+    if {$offset > $::env(MARAPI_ECO_LEAF_OFFSET) || $span > $::env(MARAPI_CTS_LEAF_SPAN)} {
+        return [format "the register would stand %.1f um from the driver, the net span %.1f um" $offset $span]
+    }
+    return ""
+}
+
 # ---------------------------------------------------------------- useful skew
 proc marapi_skew_useful {} {
     global marapi_skew_target marapi_skew_arrival marapi_skew_spread marapi_skew_step marapi_delay_cell
@@ -285,6 +323,11 @@ proc marapi_skew_useful {} {
         while {$driver ne "NULL" && [marapi_skew_is_buffer [$driver getInst]]} {
             set input [[$driver getInst] findITerm A]
             set next [$input getNet]
+            set reach [marapi_skew_reach $next $iterm]
+            if {$reach ne ""} {
+                set reason "on [$next getName] $reach"
+                break
+            }
             $iterm disconnect
             $iterm connect $next
             set arrival [marapi_skew_arrival $ck]
