@@ -30,18 +30,17 @@ clk_cfg   250 MHz   register port                      none
 
 Insertion delay is the latest arrival of the rising edge at a register or
 SRAM clock pin, counted from the clk_core pin with the 5% derate, and skew is
-the spread of those arrivals. The project's clock report of run r24 measures
+the spread of those arrivals. The project's clock report of run r25a measures
 them on the final layout and the sign-off extraction of the same run, over
 8,246 sinks. Both modes give the same figures, which are listed in the
-following table. The insertion delay at SS misses the limit of 350 ps
-(release notes, section 8.3).
+following table. All lie within the limits.
 
 ====== ==================== =========
 Corner Insertion delay (ps) Skew (ps)
 ====== ==================== =========
-SS     371.4                67.5
-TT     298.3                58.7
-FF     261.8                54.2
+SS     325.5                45.9
+TT     261.7                42.9
+FF     229.0                42.7
 ====== ==================== =========
 
 Each reset is asserted asynchronously and released synchronously inside the
@@ -88,33 +87,33 @@ the drops of the levels add.
 4.2 Power
 ---------
 
-The power of run r24 is that of the sign-off command on the final netlist
+The power of run r25a is that of the sign-off command on the final netlist
 with its extracted parasitics, at TT in the functional mode. The activity is
 taken from the testbench's workload run (``+test=workload``), in which the
 inputs are valid every cycle and ``out_tready`` stays high, with clk_core at
 0.976 ns and clk_cfg at 4 ns over 9,599.4 ns. The run annotates every one of
-the 232,020 pins, clock pins included, so gated clocks count. It has no cell
+the 231,152 pins, clock pins included, so gated clocks count. It has no cell
 delays, so glitch power is not counted. The power is given in the following
 table.
 
 ================================ ==========
 Part                             Power (mW)
 ================================ ==========
-Clock tree                       9.35
+Clock tree                       8.73
 Flip-flops                       8.00
-Logic                            8.99
+Logic                            8.96
 SRAMs, six                       47.79
-Total                            74.12
+Total                            73.48
 ================================ ==========
 
 The specification counts each SRAM at 5 mW. These 30.00 mW are added to the
 17.79 mW of the SRAMs' Liberty view in the SRAM figure. Leakage is 0.88 mW of the
-total, and the workload run takes 711.5 nJ.
+total, and the workload run takes 705.4 nJ.
 
 4.3 Static drop
 ---------------
 
-The static drop of run r24 is that of the sign-off command at the power of
+The static drop of run r25a is that of the sign-off command at the power of
 section 4.2, with ideal supplies on the M9 supply pins (10 VDD and 11 VSS
 straps). The drops are given in the following table, with the share of the
 block's 2% that they take.
@@ -122,8 +121,8 @@ block's 2% that they take.
 ====== =============== ===== =============
 Rail   Drop of 0.7 V   mV    Share of 2%
 ====== =============== ===== =============
-VDD    0.97%           6.77  48%
-VSS    0.78%           5.49  39%
+VDD    0.77%           5.37  38%
+VSS    0.72%           5.06  36%
 ====== =============== ===== =============
 
 5 Test
@@ -142,9 +141,9 @@ The scan flip-flop of the kit has only an inverted output, so every stage of
 a chain inverts, and a chain's output is true or inverted according to its
 length and the inverters that the flow added between its stages.
 
-The project's scan shift check of run r24 traces the chains in the final
+The project's scan shift check of run r25a traces the chains in the final
 netlist and shifts a pattern through each of them at 200 MHz. Every chain
-passes. The chains of run r24 are given in the following table, where the
+passes. The chains of run r25a are given in the following table, where the
 output is the bit at ``scan_out`` against the bit shifted in at ``scan_in``.
 
 ===== ======== ========== ===========
@@ -189,7 +188,7 @@ signed-off run and from the sign-off command's extraction of it, into
 line, and the flow is then not rebuilt. The abstract and the three timing
 models are also committed under ``views/`` by ``make views-update``, and the
 sign-off command compares the committed files with a fresh build. The
-figures in this section are of the views of run r21 (release 1.4), which
+figures in this section are of the views of run r25a (release 1.6), which
 its ``make signoff`` built and which are committed, except where a
 section names release 1.1's run r16.
 
@@ -217,7 +216,7 @@ and layer where it is placed (M4 and M5), and the VDD and VSS pins as the
 M9 straps at the chip grid's pitch of 24 um (10 VDD and 11 VSS straps). It
 obstructs M1 to M7 over the whole outline and, on M8, the 16 supply straps
 of the block. M9 carries only the supply pins. The netlist with physical
-cells holds 171,148 instances, of which 108,918 have no signal pin, and
+cells holds 170,716 instances, of which 108,917 have no signal pin, and
 8,344 scan flip-flops. The kit has one set of extraction rules, so the three
 SPEF files hold the same parasitics and the corners differ by their cell
 libraries only.
@@ -244,19 +243,19 @@ registers with the same mean arrival can differ in each by more than 1 ps.
 in one session for each corner and mode as in sign-off, and the SDC is
 built again whenever the netlist or the parasitics change. A top that
 instantiates the block puts the instance's name in front of the pin. The
-registers of run r24 are given in the following table, with the largest
+registers of run r25a are given in the following table, with the largest
 difference of their arrivals from those of sign-off's registers. Both modes
 give the same registers.
 
 ======== ============================================= ============================================= ===============
 Clock    Register of the hand-off SDC                  Sign-off's registers at SS and FF             Difference (ps)
 ======== ============================================= ============================================= ===============
-clk_core ``u_hist_writer/gen_lane[7].lane_data[12]``   ``u_tap_scheduler/cleared[1][158]``           0.62
-         ``$_DFF_P_``                                  ``$_DFFE_PP_``
-                                                       ``u_tap_scheduler/gen_wbq[1].data[29]``
-                                                       ``$_DFF_P_``
-clk_cfg  ``u_reg_port/msg_data[12]$_DFFE_PP_``         ``u_reg_port/msg_data[9]$_DFFE_PP_``          0.04
-                                                       ``u_reg_port/msg_data[22]$_SDFFCE_PN0P_``
+clk_core ``u_echo_filter/s1_x_q[45]$_DFF_P_``       ``u_tap_updater/tap[1].component[0]``         1.85
+                                                       ``.shifted[4]$_DFF_P_``
+                                                       ``u_tap_scheduler/cleared[2][114]``
+                                                       ``$_SDFFE_PP0P_``
+clk_cfg  ``u_reg_port/cfg_rdata[24]$_SDFFE_PN0P_``     ``u_reg_port/msg_data[3]$_DFFE_PP_``          0.05
+                                                       ``u_reg_port/cfg_rdata[13]$_SDFFE_PN0P_``
 ======== ============================================= ============================================= ===============
 
 ``make handoff-timing`` holds the hand-off SDC to sign-off. It times the
@@ -265,14 +264,18 @@ hand-off SDC of each mode in ``sta``, with the driving cell of the block's
 sign-off on the inputs so that both sides see the same transitions. It
 times the same netlist and SPEF with the flow's own constraints as sign-off
 reads them, and fails where the worst setup or hold slack of a port group
-differs from sign-off's by more than 1 ps. In run r24 the clk_core
-reference register misses sign-off's mean arrival by 1.61 ps, so 30 port
-groups differ by up to 1.61 ps and the check fails (release notes, section
-8.3). The difference is far below any margin that the top budgets from. The sign-off figures equal
+differs from sign-off's by more than 1 ps. In run r25a the clk_core
+reference register misses sign-off's registers by 1.85 ps, so 32 port
+groups differ by up to 1.85 ps and the check fails (release notes, section
+9.3); it missed by 1.61 ps in run r24 and passed at 0.62 ps in run r21.
+Two registers, one matched on late arrivals for the setup of inputs and
+the hold of outputs and one on early arrivals for the rest, each came
+within 0.12 ps of sign-off's on r24's data, yet their port slacks missed
+sign-off's by up to 5.96 ps at SS, so that form was not kept. The difference is far below any margin that the top budgets from. The sign-off figures equal
 those of the sign-off run's own reports wherever these name the port, which
 they do for every output.
 
-The following table gives the worst slack of each port group in run r24,
+The following table gives the worst slack of each port group in run r25a,
 in ps, as sign-off times it, and the largest difference of the hand-off
 SDC's slack from it over the four figures of the row, positive where the
 hand-off SDC is looser.
@@ -280,26 +283,26 @@ hand-off SDC is looser.
 ==================================== ========== ======== ======= ======== ======= ==========
 Ports                                Mode       SS setup SS hold FF setup FF hold Difference
 ==================================== ========== ======== ======= ======== ======= ==========
-rx_tdata, rx_tuser, rx_tvalid        func       78.6     64.7    250.8    12.3    1.60
-rx_tready                            func       327.5    175.7   424.8    106.1   -1.60
-tx_tdata, tx_tuser, tx_tvalid        func       51.3     37.3    197.5    15.4    1.61
-tx_tready                            func       197.5    167.4   291.2    101.0   -1.61
-out_tready                           func       57.5     74.5    253.4    18.1    1.61
-out_tdata, out_tuser, out_tvalid     func       276.9    103.7   379.5    55.5    -1.61
-cfg_req, cfg_we, cfg_addr, cfg_wdata func       1716.6   45.6    1970.5   13.9    0.10
-cfg_ack, cfg_rdata                   func       2092.0   95.7    2193.1   47.3    -0.11
-scan_en, scan_in                     func       331.1    37.6    425.6    5.8     1.61
-scan_out                             func       289.6    136.9   406.3    69.9    -1.61
-rx_tdata, rx_tuser, rx_tvalid        scan_shift 2492.0   64.7    2664.2   12.3    1.61
-rx_tready                            scan_shift 2740.9   175.7   2838.3   106.1   -1.61
-tx_tdata, tx_tuser, tx_tvalid        scan_shift 2604.8   37.3    2750.9   15.4    1.61
-tx_tready                            scan_shift 2750.9   167.4   2844.6   101.0   -1.61
-out_tready                           scan_shift 2520.9   74.5    2716.8   18.1    1.61
-out_tdata, out_tuser, out_tvalid     scan_shift 2740.4   103.7   2842.9   55.5    -1.61
-cfg_req, cfg_we, cfg_addr, cfg_wdata scan_shift 2316.6   45.6    2570.5   13.9    0.10
-cfg_ack, cfg_rdata                   scan_shift 2692.0   95.7    2793.1   47.3    -0.11
-scan_en, scan_in                     scan_shift 1842.9   37.6    2298.8   5.8     1.61
-scan_out                             scan_shift 2693.0   136.9   2780.9   69.9    -0.99
+rx_tdata, rx_tuser, rx_tvalid        func       92.6     57.8    266.8    14.9    -1.85
+rx_tready                            func       340.4    170.2   440.8    91.2    1.85
+tx_tdata, tx_tuser, tx_tvalid        func       32.3     45.2    183.7    14.7    -1.85
+tx_tready                            func       210.2    162.1   297.9    93.9    1.85
+out_tready                           func       35.1     64.7    251.1    19.4    -1.85
+out_tdata, out_tuser, out_tvalid     func       286.5    101.4   379.9    52.8    1.85
+cfg_req, cfg_we, cfg_addr, cfg_wdata func       1718.7   45.5    1971.4   13.8    0.05
+cfg_ack, cfg_rdata                   func       2091.4   95.1    2192.9   47.3    -0.05
+scan_en, scan_in                     func       327.0    29.4    424.3    17.0    -1.85
+scan_out                             func       288.8    124.7   402.5    54.8    1.85
+rx_tdata, rx_tuser, rx_tvalid        scan_shift 2506.1   57.8    2680.2   14.9    -1.85
+rx_tready                            scan_shift 2753.8   170.2   2854.2   91.2    1.85
+tx_tdata, tx_tuser, tx_tvalid        scan_shift 2585.7   45.2    2737.1   14.7    -1.85
+tx_tready                            scan_shift 2763.7   162.1   2851.3   93.9    1.85
+out_tready                           scan_shift 2498.6   64.7    2714.5   19.4    -1.85
+out_tdata, out_tuser, out_tvalid     scan_shift 2749.9   101.4   2843.4   52.8    1.85
+cfg_req, cfg_we, cfg_addr, cfg_wdata scan_shift 2318.7   45.5    2571.4   13.8    0.05
+cfg_ack, cfg_rdata                   scan_shift 2691.4   95.1    2792.9   47.3    -0.05
+scan_en, scan_in                     scan_shift 1858.5   29.4    2304.5   17.0    -1.85
+scan_out                             scan_shift 2692.2   124.7   2780.4   54.8    1.85
 ==================================== ========== ======== ======= ======== ======= ==========
 
 The SDC of the views first built from run r16 gave the budgets against the
@@ -330,7 +333,7 @@ identical, byte for byte, to those built with budgets against the clock
 pins.
 
 The following table gives the models of run r16 (release 1.1) beside the
-port budgets. The models of run r24 pass the project's models check, which
+port budgets. The models of run r25a pass the project's models check, which
 reads every arc at the specification's 5 fF load, and are not tabled here.
 An input figure is the setup and hold, in ps, before and after the rising
 edge at the block's clock pin. An output figure is the largest
@@ -575,9 +578,9 @@ and ID version 0x02 are those of release 1.4.
 No port, register or pin changes. The pins, their order, the outline, the
 grid and the LEF are those of release 1.1. The mend changes timing only
 inside the block. The scan chains hold 8,344 flip-flops, one more than
-release 1.4's, for the scheduler's flag of a held write-back. The clock,
-power, drop and scan figures of sections 2, 4 and 5, the timing models and
-the hand-off SDC are those of run r24 (section 7).
+release 1.4's, for the scheduler's flag of a held write-back. Release
+1.5's layout is that of run r24, which missed the clock insertion limit
+(run record r24); release 1.6 replaces it (section 13).
 
 12.2 Latency
 ------------
@@ -597,3 +600,20 @@ symbols of one beat. A bin transferred in the edge after a single low
 sample of ``out_tready`` can leave at edge 9, and a stall during an update
 delays the bins that wait for it by up to 3 cycles. These rules are those
 of the interface specification, sections 1.2 and 1.4.
+
+13 Release 1.6
+==============
+
+Release 1.6 is release 1.5's RTL laid out again (runs r25a and r25). The
+tree builder clusters the clock gates in groups of up to 10 within 60 um,
+and the ECO stage moves a launching register up its tree only onto a net
+near it (run record r25, sections 2 and 3). The function, the registers,
+ID version 0x02 and the latency of section 12.2 are release 1.5's.
+
+No port, register or pin changes, and the LEF is release 1.5's. The clock
+arrives earlier at every register: the mean arrival that sign-off counts
+the port budgets from is 282.5 ps at SS and 189.7 ps at FF, against 313.9
+and 213.1 ps in release 1.5, so a top that balances its own clock against
+the block's must take the timing models of release 1.6. The clock, power,
+drop and scan figures of sections 2, 4 and 5, the timing models and the
+hand-off SDC are those of run r25a (section 7).

@@ -5,6 +5,16 @@ Marapi-EC release notes
 1 Status
 ========
 
+Release 1.6 of ``marapi_ec`` is release 1.5's RTL laid out again with a
+faster clock gate tree. It is the final database of run r25, a single
+``make signoff`` from a clean checkout of commit 16edf3a into an empty
+build folder (runs/r25_signoff.rst), with the views that run r25a built.
+Run r25 had not ended at this commit. On r25a the project's clock report measured 325.5 ps of
+insertion and 45.9 ps of skew at SS, and every project check but the
+hand-off timing check passed; that check misses by 1.85 ps against 1.0
+(section 9.3). Setup at SS is +21.4 ps and hold at FF +10.0 ps, in both
+modes.
+
 Release 1.5 of ``marapi_ec`` is the final database of run r24, a single
 ``make signoff`` from a clean checkout of commit d1490f7 into an empty
 build folder (runs/r24_signoff.rst), laid out again from the RTL with the
@@ -330,6 +340,61 @@ The following limitations are known.
 * The layout of run r24 misses three targets: clock pin slew at TT (65.8
   ps against 60, one pin), clk_core insertion delay at SS (371.4 ps
   against 350) and hand-off port timing (1.61 ps from sign-off against
-  1.0). They stand in signoff/pending (run record r24, section 7).
+  1.0). They stood in signoff/pending (run record r24, section 7) until
+  release 1.6, whose layout meets the first two.
 * No single ``make signoff`` of a release 1.5 commit has ended SIGNOFF
   PASS, so release 1.5 is not signed off.
+
+9 Release 1.6
+=============
+
+9.1 Change
+----------
+
+The RTL, the function and the latency are release 1.5's. The block is laid
+out again with two changes of the flow. The tree builder clusters the
+clock gates in groups of up to 10 within 60 um (``CTS_GATE_CLUSTER_SIZE``
+and ``CTS_GATE_CLUSTER_DIAMETER`` in flow/config.mk). Its default of up
+to 4 over up to 168 um had given the gates' tree long wires, and it had
+put seven large delay buffers before the register tree's root to match
+that tree. The ECO stage's useful-skew step moves a launching register up
+its tree only where the register stands within 25 um of the new net's
+driver and that net spans at most 70 um; in run r24 such a move onto an
+upper net that spanned 147.7 um broke the clock pin slew limit (run record
+r25, sections 2 and 3). The clk_core insertion delay at SS falls from
+371.4 to 325.5 ps, the skew from 67.5 to 45.9 ps, and the slowest clock
+pin at TT sees 38.7 ps against 65.8.
+
+9.2 How it was made
+-------------------
+
+Trials of the tree stage on run r24's placement compared the builder's
+settings with two ways to do without the gates' tree, which failed (run
+record r25, section 2). Run r25a, ``make signoff`` at commit 1e35f39 in a
+build folder that held r24's synthesis, floorplan and placement (reused
+by their checksums), built the views, committed at 8935046. Commit
+16edf3a removed the pending rows that r25a no longer needed. Run r25 is
+``make signoff`` from a clean checkout of 16edf3a into an empty build
+folder.
+
+9.3 Known limitations
+---------------------
+
+The following limitations are known.
+
+* The hand-off timing check fails: under the hand-off SDC, 32 port groups
+  differ from sign-off by up to 1.85 ps, against the project's tolerance of
+  1.0 ps. No register of clk_core has early and late arrivals within 1 ps
+  of those of sign-off's registers at both SS and FF on this layout. A pair
+  of registers, one matched on late and one on early arrivals, missed by
+  up to 5.96 ps at SS on r24's data and was not kept (integration notes,
+  section 7.2). The item is ``handoff_timing`` in signoff/pending, so
+  release 1.6 is not signed off in full.
+* The latency limits of release 1.5 stand (section 8.3): ``latency_wait``
+  in signoff/pending.
+* The other limitations of section 8.3 stand, except the layout's: the
+  testbench's unstalled bins, the queue case as the only bench input at
+  T = 2 or 4, 16 cycles as a measured and not a proven figure, the five
+  survivors proved equivalent, and the SRAM's typical-only view.
+* ``.ci/run`` was last run on commit d1490f7; the changes since are in
+  the tree and ECO stages, the views, the pending list and the documents.

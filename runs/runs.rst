@@ -69,6 +69,10 @@ r23     e6459e7     ECO stage, its      -25.7      -0.105      -0.0      0      
                     route killed
 r24     d1490f7     GDS with ECO stage, +12.9      0           +2.3      0          0       8,889
                     full sign-off
+r25a    1e35f39     GDS with ECO stage, +21.4      0           +10.0     0          0       8,850
+                    full sign-off, from
+                    the tree stage
+r25     16edf3a     had not ended at this commit
 ======= =========== =================== ========== =========== ========= ========== ======= ===============
 
 Run r02 was placed from the working tree of commit 6a060bf, with the tap
@@ -150,3 +154,9 @@ is make signoff from a clean checkout of d1490f7 into an empty build
 folder, at placement density 0.50; its figures are the sign-off
 command's, and its recording run r24r at 6ca557c ended SIGNOFF FAIL on
 clock pin slew.
+
+Runs r25a and r25 are recorded in runs/r25_signoff.rst. r25a is make
+signoff at 1e35f39 in a build folder that held r24's synthesis, floorplan
+and placement, which it reused by their checksums; its figures are the
+sign-off command's. r25 is make signoff from a clean checkout of 16edf3a
+into an empty build folder.
