@@ -250,7 +250,7 @@ give the same registers.
 ======== ============================================= ============================================= ===============
 Clock    Register of the hand-off SDC                  Sign-off's registers at SS and FF             Difference (ps)
 ======== ============================================= ============================================= ===============
-clk_core ``u_echo_filter/s1_x_q[45]$_DFF_P_``       ``u_tap_updater/tap[1].component[0]``         1.85
+clk_core ``u_echo_filter/s1_x_q[45]$_DFF_P_``          ``u_tap_updater/tap[1].component[0]``         1.85
                                                        ``.shifted[4]$_DFF_P_``
                                                        ``u_tap_scheduler/cleared[2][114]``
                                                        ``$_SDFFE_PP0P_``

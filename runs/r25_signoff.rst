@@ -61,8 +61,8 @@ B     as r24                           the builder's 36 delay buffers     free m
                                        balancing                          nets, and the free median rose to
                                                                           407.6 in five rounds; all 221.9 to
                                                                           432.1 after them
-C     gate clusters of up to 4 within none                               free median 279.7; gates' clock
-      40 um                                                               pins 205.6 on average
+C     gate clusters of up to 4         none                               free median 279.7; gates' clock
+      within 40 um                                                        pins 205.6 on average
 D     -no_insertion_delay: the gates   none                               free 194.4 to 249.4 (median 203.3);
       are sinks of the one tree                                           gated registers 291.3 on average
 E     as D                             each late gate fed from an earlier free median 203.3 to 282.7 in the
@@ -71,7 +71,7 @@ E     as D                             each late gate fed from an earlier free m
 F     as D                             BUFx8 tap buffers, at most 6 on a  all 262.0 to 402.2, spread 140.2,
                                        net (F1) or unbounded (F2)         945 delay buffers (F1); all 230.6 to
                                                                           328.0, spread 97.3, 607 (F2)
-G     gate clusters of up to 10       the project's balancing            as built free median 278.5; after
+G     gate clusters of up to 10        the project's balancing            as built free median 278.5; after
       within 60 um                                                        balancing all 280.9 to 310.2,
                                                                           spread 29.3, 312 delay buffers
 H     up to 16 within 40 um            the project's balancing            all 253.8 to 308.1, spread 54.3

@@ -72,7 +72,8 @@ r24     d1490f7     GDS with ECO stage, +12.9      0           +2.3      0      
 r25a    1e35f39     GDS with ECO stage, +21.4      0           +10.0     0          0       8,850
                     full sign-off, from
                     the tree stage
-r25     16edf3a     had not ended at this commit
+r25     16edf3a     not ended at this   -          -           -         -          -       -
+                    commit
 ======= =========== =================== ========== =========== ========= ========== ======= ===============
 
 Run r02 was placed from the working tree of commit 6a060bf, with the tap
