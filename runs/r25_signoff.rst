@@ -189,7 +189,15 @@ tolerance of 1.0 ps:
    views_sdc: clk_core refers to u_echo_filter/s1_x_q[45]$_DFF_P_/CLK, at most 1.85 ps from sign-off's register
    FAIL 32 port groups differ from sign-off by more than 1.0 ps or have no timed path
 
-It was 1.61 ps on r24 and 0.62 ps on r21. On r24's arrivals a register
+It was 1.61 ps on r24 and 0.62 ps on r21. Sign-off's register at SS,
+``u_tap_updater/tap[1].component[0].shifted[4]``, arrives at 259.2 ps
+early and 305.8 ps late at SS, 46.6 ps apart, and 31.0 ps apart at FF.
+Its register at FF, ``u_tap_scheduler/cleared[2][114]``, has 39.4 ps
+between its arrivals at SS and 27.2 ps at FF. A single hand-off register
+needs sign-off's SS register's arrivals, and so its gap, at SS and its FF
+register's at FF. The gap follows the cells and wires of each register's
+clock path, and the register of r25a nearest all four arrivals misses by
+1.85 ps. On r24's arrivals a register
 matched on late arrivals alone came within 0.04 ps of sign-off's, and one
 matched on early arrivals alone within 0.12 ps. A hand-off SDC that took
 the first for the setup of inputs and the hold of outputs and the second
