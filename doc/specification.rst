@@ -448,11 +448,17 @@ with the 5% derate. Skew is the spread of those arrivals. Both are measured
 at SS, TT and FF in both modes on the routed block.
 
 The tree builder puts the SRAM clock pins and the clock gates on a macro
-tree that it balances against the register tree only at its root. The flow
+tree that it balances against the register tree only at its root, with
+delay buffers before the root of whichever tree is faster. The flow
 therefore takes the six SRAM clock pins off the builder and, once the tree
 is built, gives each its own buffer at the level of the leaf buffers, fed
-from the net that feeds the nearest leaf buffer of the ungated tree. Leaf
-nets that span more than 50 um (half perimeter) are split in two. Each clock
+from the net that feeds the nearest leaf buffer of the ungated tree. The
+builder clusters the clock gates in groups of up to 10 within 60 um, which
+shortens the wires of their tree: on run r24's placement it reached their
+clock pins at 195 ps on average instead of 228, and four delay buffers
+went before the register tree's root instead of seven (run record r25,
+sections 2 and 4). Leaf
+nets that span more than 70 um (half perimeter) are split in two. Each clock
 gate, and then each leaf driver within its own gated branch, is moved to an
 earlier net or given a delay buffer until the median arrival of its sinks
 is within 8 ps of the median of all sinks.
