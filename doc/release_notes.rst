@@ -373,7 +373,10 @@ settings with two ways to do without the gates' tree, which failed (run
 record r25, section 2). Run r25a, ``make signoff`` at commit 1e35f39 in a
 build folder that held r24's synthesis, floorplan and placement (reused
 by their checksums), built the views, committed at 8935046. Commit
-16edf3a removed the pending rows that r25a no longer needed. Run r25 is
+16edf3a removed the pending rows that r25a no longer needed. The recording
+run r25ar, the sign-off command at 1e01022 on r25a's database, ended
+SIGNOFF PASS with 29 checks passing, and its figures are committed at
+c16751f. Run r25 is
 ``make signoff`` from a clean checkout of 16edf3a into an empty build
 folder.
 

@@ -15,6 +15,9 @@ r25a      ``make signoff`` at commit 1e35f39 in a build folder that    SIGNOFF F
           their checksums, so that it ran from the tree stage on       on files of its commit);
           (2 h 53 min)                                                 hand-off timing fails, every
                                                                        other project check passes
+r25ar     the recording run of the sign-off command on r25a's final    SIGNOFF PASS (29 passed;
+          database, from a checkout at 1e01022 holding r25a's views    lock, frozen, antenna, levels
+                                                                       and record not applicable)
 r25       ``make signoff`` from a clean checkout of 16edf3a into an    had not ended at this commit
           empty build folder
 ========= ============================================================ ==============================

@@ -159,5 +159,6 @@ clock pin slew.
 Runs r25a and r25 are recorded in runs/r25_signoff.rst. r25a is make
 signoff at 1e35f39 in a build folder that held r24's synthesis, floorplan
 and placement, which it reused by their checksums; its figures are the
-sign-off command's. r25 is make signoff from a clean checkout of 16edf3a
-into an empty build folder.
+sign-off command's, and its recording run r25ar at 1e01022 ended SIGNOFF
+PASS. r25 is make signoff from a clean checkout of 16edf3a into an empty
+build folder.
