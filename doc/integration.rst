@@ -271,7 +271,9 @@ groups differ by up to 1.85 ps and the check fails (release notes, section
 Two registers, one matched on late arrivals for the setup of inputs and
 the hold of outputs and one on early arrivals for the rest, each came
 within 0.12 ps of sign-off's on r24's data, yet their port slacks missed
-sign-off's by up to 5.96 ps at SS, so that form was not kept. The difference is far below any margin that the top budgets from. The sign-off figures equal
+sign-off's by up to 5.96 ps at SS, so that form was not kept. Nor was a
+pair of registers with every budget given against both (``-add_delay``):
+the timer kept one budget per clock (run record r25, section 5). The difference is far below any margin that the top budgets from. The sign-off figures equal
 those of the sign-off run's own reports wherever these name the port, which
 they do for every output.
 

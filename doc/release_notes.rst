@@ -390,8 +390,9 @@ The following limitations are known.
   1.0 ps. No register of clk_core has early and late arrivals within 1 ps
   of those of sign-off's registers at both SS and FF on this layout. A pair
   of registers, one matched on late and one on early arrivals, missed by
-  up to 5.96 ps at SS on r24's data and was not kept (integration notes,
-  section 7.2). The item is ``handoff_timing`` in signoff/pending, so
+  up to 5.96 ps at SS on r24's data, and a pair given both budgets with
+  ``-add_delay`` missed by 6.81 ps at SS on r25a's, because the timer kept
+  one budget per clock; neither was kept (run record r25, section 5). The item is ``handoff_timing`` in signoff/pending, so
   release 1.6 is not signed off in full.
 * The latency limits of release 1.5 stand (section 8.3): ``latency_wait``
   in signoff/pending.

@@ -208,8 +208,23 @@ for the rest was built from r24's data with a trial copy of
 ``scripts/views/views_sdc.tcl`` and timed with ``make handoff-timing``
 on r24's netlist and extraction. It matched sign-off within 0.85 ps at FF
 but missed by up to 4.04 ps (setup of inputs) and 5.96 ps (hold of
-outputs) at SS, so it was not kept. What sets that gap was not found. The
-miss stands in signoff/pending as ``handoff_timing``.
+outputs) at SS, so it was not kept. What sets that gap was not found.
+
+A third form named a pair of registers for each clock and gave every
+budget against both (``-add_delay``), so that setup would count from the
+later of their late arrivals and hold from the earlier of their early
+arrivals. On r25a's arrivals the best pair,
+``u_tap_scheduler/gen_entry[2].gen_lane[2].data[49]`` and
+``u_tap_scheduler/cleared[0][198]``, lies within 0.39 ps of sign-off's
+registers in that sense, against 1.85 ps for the best single register.
+Timed with a trial copy of ``scripts/views/views_sdc.tcl`` and ``make
+handoff-timing`` on r25a's netlist and extraction, it matched sign-off
+within 0.43 ps at FF but missed by 6.81 ps at SS. Those are the offsets
+of the second register alone (-6.81 ps late at SS, +0.43 ps early at FF):
+the timer kept one budget per clock, not both, so the form was not kept
+either. Three forms have now missed, and the best figure is the single
+register's 1.85 ps. The miss stands in signoff/pending as
+``handoff_timing``.
 
 6 What failed or was not checked
 ================================
