@@ -400,5 +400,3 @@ The following limitations are known.
   testbench's unstalled bins, the queue case as the only bench input at
   T = 2 or 4, 16 cycles as a measured and not a proven figure, the five
   survivors proved equivalent, and the SRAM's typical-only view.
-* ``.ci/run`` was last run on commit d1490f7; the changes since are in
-  the tree and ECO stages, the views, the pending list and the documents.

@@ -240,4 +240,6 @@ register's 1.85 ps. The miss stands in signoff/pending as
   beside r25a, until it was stopped. r25a's results do not depend on it;
   it only slowed r25a's routing. r24's final database, views and sign-off
   in that folder were not touched.
-* ``.ci/run`` was not run on the commits of this release.
+* ``.ci/run`` ran once, on a clean clone of a34d8b5 with an empty HOME,
+  and passed in 1,215 s; the later commits change documents, run records
+  and the pending list's text.
