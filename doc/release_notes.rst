@@ -9,7 +9,9 @@ Release 1.6 of ``marapi_ec`` is release 1.5's RTL laid out again with a
 faster clock gate tree. It is the final database of run r25, a single
 ``make signoff`` from a clean checkout of commit 16edf3a into an empty
 build folder (runs/r25_signoff.rst), with the views that run r25a built.
-Run r25 had not ended at this commit. On r25a the project's clock report measured 325.5 ps of
+Run r25 ended SIGNOFF PASS with 30 checks passing, and every project
+check passed on it but the hand-off timing check; its netlist, DEF, views
+and sign-off figures equal r25a's. On r25a the project's clock report measured 325.5 ps of
 insertion and 45.9 ps of skew at SS, and every project check but the
 hand-off timing check passed; that check misses by 1.85 ps against 1.0
 (section 9.3). Setup at SS is +21.4 ps and hold at FF +10.0 ps, in both

@@ -18,8 +18,11 @@ r25a      ``make signoff`` at commit 1e35f39 in a build folder that    SIGNOFF F
 r25ar     the recording run of the sign-off command on r25a's final    SIGNOFF PASS (29 passed;
           database, from a checkout at 1e01022 holding r25a's views    lock, frozen, antenna, levels
                                                                        and record not applicable)
-r25       ``make signoff`` from a clean checkout of 16edf3a into an    had not ended at this commit
-          empty build folder
+r25       ``make signoff`` from a clean checkout of 16edf3a into an    SIGNOFF PASS (30 passed;
+          empty build folder (3 h 20 min)                              lock, frozen, antenna, levels
+                                                                       not applicable); hand-off
+                                                                       timing fails, every other
+                                                                       project check passes
 ========= ============================================================ ==============================
 
 r25a's ``clocks`` failed on the pending rows of r24's clock pin slew miss,
@@ -27,6 +30,27 @@ under which nothing failed, and ``rebuilt`` on release 1.5's timing
 models; commit 8935046 holds r25a's views and commit 16edf3a removes those
 rows. The layout picture and the clock view are of r25a's final database
 and ECO variant.
+
+Run r25 rebuilt every stage from a clean checkout of 16edf3a at twelve
+threads. Its placement, tree stage, base routing and ECO stage printed the
+same figures as r25a's (setup after placement -4.7 ps, sinks after the tree
+stage's balancing 280.9 to 310.2 ps, routed base flow +5.3 ps, the ECO
+stage's log line for line), and its final netlist and DEF equal r25a's byte
+for byte; the GDS differs only in its header's time stamp. Its views equal
+the committed ones, and its sign-off figures equal r25a's but for the run
+time of the RTL simulation:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  clocks       16 of 16 items passed, 405 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS marapi_ec: 30 passed; not applicable: lock, frozen, antenna, levels
+   CLOCK TREE PASS: insertion at most 350.0 ps and skew at most 80.0 ps at every corner and mode
+   FAIL 32 port groups differ from sign-off by more than 1.0 ps or have no timed path
+
+``make signoff`` therefore ended with an error, from the hand-off timing
+check alone (section 5).
 
 .. image:: r25_layout.png
    :width: 480
