@@ -28,8 +28,10 @@ r25       ``make signoff`` from a clean checkout of 16edf3a into an    SIGNOFF P
 r25a's ``clocks`` failed on the pending rows of r24's clock pin slew miss,
 under which nothing failed, and ``rebuilt`` on release 1.5's timing
 models; commit 8935046 holds r25a's views and commit 16edf3a removes those
-rows. The layout picture and the clock view are of r25a's final database
-and ECO variant.
+rows. The layout picture and the clock view were drawn from r25a's final
+database and ECO variant; drawn from r25's, the layout picture is the same
+byte for byte, and the flow's clock view, from which the second is scaled,
+is the same file.
 
 Run r25 rebuilt every stage from a clean checkout of 16edf3a at twelve
 threads. Its placement, tree stage, base routing and ECO stage printed the
