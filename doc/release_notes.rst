@@ -85,9 +85,10 @@ sign-off extraction, as described in the integration notes, section 7:
 the GDS, an abstract LEF with pins on M4 and M5 and supply pins on M9, the
 gate netlist with the scan chains stitched and a second one with physical
 cells, SPEF at SS, TT and FF, the SDC of each mode, and Liberty timing
-models at SS, TT and FF. The LEF and the three models under ``views/`` are
-those of run r24 (release 1.5), which its recording run compared with the
-build of its ``make signoff``. Release 1.1's are in the history at its tag.
+models at SS, TT and FF. The LEF under ``views/`` has been the same file
+since the hand-off views were first committed, and the three models are
+those of run r25a, which run r25's ``make signoff`` compared with its own
+build. Release 1.1's are in the history at its tag.
 
 3 Figures of run r16
 ====================
