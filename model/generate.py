@@ -37,6 +37,15 @@ QUEUE_TAPS = 4
 QUEUE_SEED = 1
 QUEUE_CYCLES = 20000
 
+# Host write sweep of the queue case: receive cycles of the cut symbol from its start beat, the next
+# start beat, and the gap after the lead symbol
+SWEEP_SEED = 1013
+SWEEP_CUT = (0, 13, 14, 15, 16, 17, 18)
+SWEEP_NEXT = 26
+SWEEP_LEAD = 2
+SWEEP_ISSUES = range(-1, 40)
+SWEEP_ROUNDS = 3
+
 
 # ---------------------------------------------------------------- signals
 class Signals:
@@ -965,6 +974,8 @@ def queue(taps=QUEUE_TAPS, seed=QUEUE_SEED, cycles=QUEUE_CYCLES, directed=True):
 
 def queue_directed(s, signals, nbins):
     """Cut symbols on exact cycles, counted from the start beat of the cut symbol."""
+    host_write_sweep(s, nbins)
+
     first = s.tx_symbol(signals.transmit(nbins))
     s.rx_symbol(signals.receive(nbins), train=1, gates={GATE_TX: first + nbins})
 
@@ -984,6 +995,73 @@ def queue_directed(s, signals, nbins):
     s.rx_symbol(signals.receive(nbins), train=1, gates={GATE_DELAY: 9})
     s.read_taps(range(8))
     check_status(s)
+
+
+def host_write_sweep(s, nbins):
+    """A host write to bin 23 of the last tap, swept over its issue cycle across a train symbol cut at 7 bins.
+
+    Each issue cycle is tried in three rounds, which move the stream against clk_cfg by one cycle each.
+    Within a round the stream also moves back a cycle with each issue cycle, which keeps the clk_cfg edge
+    that issues the write at the same distance from the issue cycle. The passes draw from a generator of
+    their own, so that the parts after them keep their stimulus, and the tap clear after the last pass
+    gives those parts the zero taps that they start from.
+    """
+    signals = Signals(random.Random(SWEEP_SEED), taps=s.taps)
+    s.write(TAP_INDEX, 23 | ((s.taps - 1) << 16))
+    for issue in SWEEP_ISSUES:
+        for round_index in range(SWEEP_ROUNDS):
+            cut_and_write(s, signals, nbins, issue, (round_index - issue) % 4)
+    s.write(TAP_CLEAR, 1)
+
+
+def paced_symbol(s, words, cycles, train, gates):
+    """Receive bins on planned cycles, which the bench holds the block to."""
+    start = s.rx_symbol(words[:1], train=train, gates=gates)
+    for position in range(1, len(words)):
+        s.rx_symbol(words[position:position + 1], start=False,
+                    gates={GATE_DELAY: cycles[position] - cycles[position - 1]})
+    return start
+
+
+def cut_and_write(s, signals, nbins, issue, shift):
+    """A lead symbol, a full train symbol, a train symbol cut at 7 bins and a host write, then a full train symbol.
+
+    Cycles count from the start beat of the cut symbol, and the write is issued at the first clk_cfg edge
+    from the issue cycle on. shift delays the stream after the lead symbol, whose start waits for a clk_cfg
+    edge, by whole cycles, and so moves the issuing edge against the planned issue cycle.
+    """
+
+    # Lead symbol. It takes the tap clear, so that no outcome of a pass reaches the next one, and it is
+    # the history that the last tap reads in the final symbol.
+    s.write(TAP_CLEAR, 1)
+    first = s.tx_symbol(signals.transmit(nbins))
+    s.rx_symbol(signals.receive(nbins), train=0, gates={GATE_TX: first + nbins})
+
+    # Full symbol, last bin on cycle -2
+    first = s.tx_symbol(signals.transmit(nbins))
+    gates = {GATE_TX: first + nbins, GATE_DELAY: SWEEP_LEAD + shift}
+    full = paced_symbol(s, signals.receive(nbins), range(nbins), 1, gates)
+
+    # Cut symbol
+    first = s.tx_symbol(signals.transmit(nbins))
+    paced_symbol(s, signals.receive(len(SWEEP_CUT)), SWEEP_CUT, 1, {GATE_TX: first + nbins, GATE_DELAY: 2})
+
+    # The write waits for the last receive transfer planned by its issue cycle, then for the cycles
+    # left. The bench counts those from the latest transfer, so a write whose clk_cfg edge comes after
+    # the next transfer of a gap slips to the end of the final symbol. The final symbol's bins come as
+    # the block takes them, which can also issue a write planned in it later than planned.
+    planned = [k - nbins - 1 for k in range(nbins)] + list(SWEEP_CUT) + [SWEEP_NEXT + k for k in range(nbins)]
+    reference = max(position for position, cycle in enumerate(planned) if cycle <= issue)
+    gates = {GATE_RX: full + reference + 1}
+    if issue > planned[reference]:
+        gates[GATE_DELAY] = issue - planned[reference]
+    around = s.swept_tap_write(signals.random.randint(-8192, 8191), signals.random.randint(-8192, 8191), gates)
+
+    # Final symbol, which trains the written tap, and the tap read back
+    first = s.tx_symbol(signals.transmit(nbins))
+    gates = {GATE_TX: first + nbins, GATE_DELAY: SWEEP_NEXT - SWEEP_CUT[-1]}
+    s.rx_symbol(signals.receive(nbins), train=1, gates=gates, around=around)
+    s.read(TAP_DATA)
 
 
 def queue_traffic(s, signals, rng, nbins, word_bins, cycles):

@@ -244,6 +244,16 @@ class Scenario:
         self.cycles += 240
         return [(self.new_group(), ("write", index, TAP_DATA, data))]
 
+    def swept_tap_write(self, real, imag, gates):
+        """A host write to the tap that TAP_INDEX names, on its own gates while the streams run.
+
+        Returns the around argument of the receive symbol that trains the tap next.
+        """
+        data = model.pack(real, imag, 14, 16)
+        index = self.action(KIND_WRITE, TAP_DATA, data, gates=gates)
+        self.cycles += 120
+        return [(self.new_group(), ("write", index, TAP_DATA, data))]
+
     # ------------------------------------------------------------ resets
     def reset(self, core, config, gates=None, core_ps=32000, config_ps=32000, core_delay=0, config_delay=0,
               access=None, offset=0):
@@ -373,13 +383,14 @@ class Scenario:
         return first
 
     def rx_symbol(self, bins, train=False, other_train=0, gates=None, start=True, label=None, inflight=(),
-                  hold=True, meets=(), during=()):
+                  hold=True, meets=(), during=(), around=()):
         """One receive symbol; inflight lists host accesses, ("write", k, t, I, Q) or ("read", k, t), made during it.
 
         Without hold the next symbol follows at once, so an access must land within this symbol or
         before the next one reaches its word. meets lists (group, entry) pairs of accesses that act
-        either before the start bin or right after it. during lists CONTROL writes (position, data, flags),
-        each made once that many bins have been transferred, and acknowledged before the next bin.
+        either before the start bin or right after it. around lists (group, entry) pairs of host writes that
+        land either before the start bin or after the last bin. during lists CONTROL writes (position, data,
+        flags), each made once that many bins have been transferred, and acknowledged before the next bin.
         """
         first = len(self.rx)
         accesses = []
@@ -398,7 +409,7 @@ class Scenario:
                 accesses.append((group, [select, ("read", index, TAP_DATA)]))
             self.cycles += 240
 
-        for group, entry in meets:
+        for group, entry in [*meets, *around]:
             self.program.append(("if", group, 0, entry))
 
         # The start bin has entered S1 once three bins are in, because S0 holds two
@@ -444,7 +455,9 @@ class Scenario:
             self.program.append(("if", group, 1, entry))
             if hold:
                 self.hold_rx(entry[-1][1])
-        for group, entry in meets:
+        for group, entry in around:
+            self.program.append(("if", group, 1, entry))
+        for group, entry in [*meets, *around]:
             self.hold_rx(entry[1])
         self.dirty = True
         self.cycles += len(bins) + 20

@@ -144,6 +144,27 @@ class Framing(unittest.TestCase):
         flags = [record["adapt"] for record in s.rx]
         self.assertEqual(flags, [1] * 5 + [0] * 24 + [1] * 24)
 
+    def test_write_around_a_symbol(self):
+        s = Scenario("around")
+        s.write(NBINS, 24)
+        s.write(CONTROL, 1)
+        s.write(TAP_INDEX, 23 | (1 << 16))
+        reference = [tx(100 + k, -50) for k in range(24)]
+        for _ in range(2):
+            s.tx_symbol(reference)
+            s.rx_symbol([rx(900 + k, 0) for k in range(24)], train=1)
+        s.tx_symbol(reference)
+        around = s.swept_tap_write(1000, -1000, {})
+        first = s.rx_symbol([rx(900 + k, 0) for k in range(24)], train=1, around=around)
+        read = s.read(TAP_DATA)
+        s.resolve()
+
+        # Only the bin that trains the written tap, and the read after it, see which side the write took
+        self.assertEqual([k for k in range(24) if s.rx[first + k]["group"]], [23])
+        self.assertNotEqual(s.rx[first + 23]["expect"], s.rx[first + 23]["alt"])
+        self.assertEqual(s.actions[read]["alt"], model.pack(1000, -1000, 16, 16))
+        self.assertNotEqual(s.actions[read]["data"], s.actions[read]["alt"])
+
 
 class Freeze(unittest.TestCase):
 
