@@ -240,7 +240,13 @@ word in the write data register and writes it as a full word once the macro
 is free, so it never reads twice. Otherwise a read-modify-write holds filter
 reads off its macro from its read to its write, so no filter read falls
 between them. Every write-back is performed in order. The write-back queue
-has three entries, and the updater is never held back for it.
+has three entries, four where a tap word holds two bins (T = 4), and the
+updater is never held back for it. A host write holds the queue head for
+the two cycles of its read, so it starts only while at most one full
+write-back is queued. From such a start to the write of a partial
+write-back behind it, which the read of word 0 can defer, a symbol cut
+short closes at most three more words at two bins a word and two at three
+or more.
 
 5.3 Cleared words
 -----------------
@@ -342,7 +348,8 @@ therefore does not depend on how far the transmit stream runs ahead.
 A host access names bin k and tap t. A host read returns the tap from a read
 of its word and does not wait for the pipeline. A host write is a
 read-modify-write of the word. It waits while its word is in the pipeline of a
-train symbol or waiting for write-back. A word that is only queued is not
+train symbol or waiting for write-back, and while two write-backs are
+queued (section 5.2). A word that is only queued is not
 waited for: the write also patches the queued copy. If a trained bin of the
 written tap enters S1 between the read and the write, the write is done again
 after that bin's write-back. A host write therefore lands either before the

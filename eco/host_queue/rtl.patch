@@ -5,11 +5,11 @@
      localparam int FIELDS      = TAP_BINS * TAPS;
      localparam int QUEUE_DEPTH = (TAP_BINS > 2) ? 3 : 4;
 -    localparam int WB_DEPTH    = 3;
-+    localparam int WB_DEPTH    = 4;
++    localparam int WB_DEPTH    = (TAP_BINS > 2) ? 3 : 4;
      localparam int BIN_LIMIT   = 1920;
      localparam int TIMEOUT     = 4096;
  
-@@ -538,8 +538,13 @@
+@@ -538,8 +538,14 @@
  
      // Write-backs come every B cycles, but twice in a row where a symbol
      // ends, and a symbol cut short after a few bins adds another partial
@@ -21,11 +21,12 @@
 +    // one full word queued. A partial word holds it for three, the start
 +    // bin's read of word 0 takes its macro for one more and can defer the
 +    // merged word to a later write. From a host write to the dequeue of a
-+    // partial word behind it, the cut symbol closes three more words.
++    // partial word behind it, the cut symbol closes three more words at
++    // B = 2 and two at B = 3 or more, so the depth is four at B = 2.
      logic [WB_DEPTH-1:0]  wbq_valid;
      logic [9:0]           wbq_word    [WB_DEPTH];
      logic [1:0]           wbq_macro   [WB_DEPTH];
-@@ -714,7 +719,8 @@
+@@ -714,7 +720,8 @@
      assign host_in_range   = (host_bin < 11'(BIN_LIMIT)) && (int'(host_index) < TAPS);
      assign host_expire     = (host_timer == 12'(TIMEOUT - 1));
      assign host_match      = (s1_tap_word == host_word) & (s1_tap_lane == host_lane);
@@ -35,7 +36,7 @@
      assign host_issue      = run_tap & |grant_host;
      assign host_rmw        = host_write & (host_state == HOST_READ);
      assign host_capture    = |pend_host;
-@@ -918,7 +924,8 @@
+@@ -918,7 +925,8 @@
      // like a full one. A host access starts only while no read-modify-write of the
      // write-back queue is waiting or running, because the two share the
      // read data select. No write-back is loaded while a host
