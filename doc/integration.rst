@@ -619,3 +619,13 @@ and 213.1 ps in release 1.5, so a top that balances its own clock against
 the block's must take the timing models of release 1.6. The clock, power,
 drop and scan figures of sections 2, 4 and 5, the timing models and the
 hand-off SDC are those of run r25a (section 7).
+
+14 Release 1.7
+==============
+
+Release 1.7 applies, after the patches of release 1.5,
+``eco/host_queue/rtl.patch``, which makes a host tap write wait while two
+write-backs are queued and, at T = 4, gives the write-back queue a fourth
+entry (block specification, sections 5.2 and 5.8). No port, register or
+pin changes. Release 1.7's RTL has not yet been laid out, so the views and
+every figure of this document are release 1.6's (section 13).

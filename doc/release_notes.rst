@@ -5,6 +5,11 @@ Marapi-EC release notes
 1 Status
 ========
 
+Release 1.7 of ``marapi_ec`` mends the write-back queue of the tap
+scheduler for a host tap write at T = 4 (section 10). It is RTL, commit
+bb626cd, that has not yet been laid out, so it has no views or sign-off of
+its own; the last finished layout is release 1.6's.
+
 Release 1.6 of ``marapi_ec`` is release 1.5's RTL laid out again with a
 faster clock gate tree. It is the final database of run r25, a single
 ``make signoff`` from a clean checkout of commit 16edf3a into an empty
@@ -403,3 +408,47 @@ The following limitations are known.
   testbench's unstalled bins, the queue case as the only bench input at
   T = 2 or 4, 16 cycles as a measured and not a proven figure, the five
   survivors proved equivalent, and the SRAM's typical-only view.
+
+
+10 Release 1.7
+==============
+
+10.1 Change
+-----------
+
+The tap scheduler's write-back queue is mended once more, by
+``eco/host_queue/rtl.patch``, which ``make source`` applies after the
+patches of release 1.5. At T = 4 a host tap write whose read-modify-write
+started as a train symbol cut short closed its last words could lose a
+tap write-back: the host's read held the queue head for two cycles, the
+start bin's read of word 0 went ahead of the head, and the last word of
+the cut symbol, closed at once, found the queue full. A host write now
+starts only while at most one full write-back is queued, and where a tap
+word holds two bins (T = 4) the queue has four entries (specification,
+sections 5.2 and 5.8). At T = 3 the queue keeps three entries, so the
+block that is laid out gains only the host write's wait. The function,
+the registers, ID version 0x02 and the latency limits are release 1.6's.
+
+10.2 How it was made
+--------------------
+
+The queue case of the bench at T = 4 gained a sweep of a host write over
+the cycles of a train symbol cut short, which fails on release 1.6 and
+passes on release 1.7 (run record r26, section 2). Run r26a laid out the
+first form of the patch, with four entries at every T, and was stopped in
+its ECO stage when CI measured 54.2% starting utilisation on that RTL.
+Release 1.7's RTL, commit bb626cd, has not yet been laid out. The last
+finished layout is release 1.6's (commit 0c2eb06, run r25).
+
+10.3 Known limitations
+----------------------
+
+The following limitations are known.
+
+* Release 1.7's RTL has no layout, views or sign-off of its own yet.
+* A start bin leaves 9 or 10 cycles after its transfer, against the limit
+  of 8, when a host write's read holds tap macro 0 as the bin's read of
+  word 0 comes. Random traffic with host writes showed it at T = 2, 3 and
+  4, on release 1.6 as well; the committed tests do not reach it. It is
+  ``latency_host`` in signoff/pending.
+* The limitations of release 1.6 stand (section 9.3).

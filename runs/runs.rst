@@ -74,6 +74,8 @@ r25a    1e35f39     GDS with ECO stage, +21.4      0           +10.0     0      
                     the tree stage
 r25     16edf3a     GDS with ECO stage, +21.4      0           +10.0     0          0       8,850
                     full sign-off
+r26a    6e23e23     ECO stage, stopped  +10.3      0           -13.6     0          0       -
+                    in its route
 ======= =========== =================== ========== =========== ========= ========== ======= ===============
 
 Run r02 was placed from the working tree of commit 6a060bf, with the tap
@@ -163,3 +165,9 @@ sign-off command's, and its recording run r25ar at 1e01022 ended SIGNOFF
 PASS. r25 is make signoff from a clean checkout of 16edf3a into an empty
 build folder; it ended SIGNOFF PASS with r25a's figures, and its make
 signoff failed only on the hand-off timing check.
+
+Run r26a is recorded in runs/r26_signoff.rst. It is make signoff from a
+clean checkout of 6e23e23 into an empty build folder, stopped in the ECO
+stage's route because that commit's RTL missed the starting utilisation
+target; its figures are those of the routed base flow, before the ECO
+stage.
