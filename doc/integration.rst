@@ -30,17 +30,17 @@ clk_cfg   250 MHz   register port                      none
 
 Insertion delay is the latest arrival of the rising edge at a register or
 SRAM clock pin, counted from the clk_core pin with the 5% derate, and skew is
-the spread of those arrivals. The project's clock report of run r25a measures
-them on the final layout and the sign-off extraction of the same run, over
-8,246 sinks. Both modes give the same figures, which are listed in the
+the spread of those arrivals. The project's clock report of run r26b measures
+them on the final layout and the sign-off command's extraction of the same
+run, over 8,246 sinks. Both modes give the same figures, which are listed in the
 following table. All lie within the limits.
 
 ====== ==================== =========
 Corner Insertion delay (ps) Skew (ps)
 ====== ==================== =========
-SS     325.5                45.9
-TT     261.7                42.9
-FF     229.0                42.7
+SS     307.4                34.9
+TT     244.4                33.7
+FF     213.9                35.8
 ====== ==================== =========
 
 Each reset is asserted asynchronously and released synchronously inside the
@@ -87,33 +87,33 @@ the drops of the levels add.
 4.2 Power
 ---------
 
-The power of run r25a is that of the sign-off command on the final netlist
+The power of run r26b is that of the sign-off command on the final netlist
 with its extracted parasitics, at TT in the functional mode. The activity is
 taken from the testbench's workload run (``+test=workload``), in which the
 inputs are valid every cycle and ``out_tready`` stays high, with clk_core at
 0.976 ns and clk_cfg at 4 ns over 9,599.4 ns. The run annotates every one of
-the 231,152 pins, clock pins included, so gated clocks count. It has no cell
+the 231,941 pins, clock pins included, so gated clocks count. It has no cell
 delays, so glitch power is not counted. The power is given in the following
 table.
 
 ================================ ==========
 Part                             Power (mW)
 ================================ ==========
-Clock tree                       8.73
-Flip-flops                       8.00
-Logic                            8.96
+Clock tree                       8.66
+Flip-flops                       8.02
+Logic                            8.97
 SRAMs, six                       47.79
-Total                            73.48
+Total                            73.45
 ================================ ==========
 
 The specification counts each SRAM at 5 mW. These 30.00 mW are added to the
 17.79 mW of the SRAMs' Liberty view in the SRAM figure. Leakage is 0.88 mW of the
-total, and the workload run takes 705.4 nJ.
+total, and the workload run takes 705.0 nJ.
 
 4.3 Static drop
 ---------------
 
-The static drop of run r25a is that of the sign-off command at the power of
+The static drop of run r26b is that of the sign-off command at the power of
 section 4.2, with ideal supplies on the M9 supply pins (10 VDD and 11 VSS
 straps). The drops are given in the following table, with the share of the
 block's 2% that they take.
@@ -121,8 +121,8 @@ block's 2% that they take.
 ====== =============== ===== =============
 Rail   Drop of 0.7 V   mV    Share of 2%
 ====== =============== ===== =============
-VDD    0.77%           5.37  38%
-VSS    0.72%           5.06  36%
+VDD    0.76%           5.35  38%
+VSS    0.87%           6.08  43%
 ====== =============== ===== =============
 
 5 Test
@@ -141,9 +141,9 @@ The scan flip-flop of the kit has only an inverted output, so every stage of
 a chain inverts, and a chain's output is true or inverted according to its
 length and the inverters that the flow added between its stages.
 
-The project's scan shift check of run r25a traces the chains in the final
+The project's scan shift check of run r26b traces the chains in the final
 netlist and shifts a pattern through each of them at 200 MHz. Every chain
-passes. The chains of run r25a are given in the following table, where the
+passes. The chains of run r26b are given in the following table, where the
 output is the bit at ``scan_out`` against the bit shifted in at ``scan_in``.
 
 ===== ======== ========== ===========
@@ -188,7 +188,7 @@ signed-off run and from the sign-off command's extraction of it, into
 line, and the flow is then not rebuilt. The abstract and the three timing
 models are also committed under ``views/`` by ``make views-update``, and the
 sign-off command compares the committed files with a fresh build. The
-figures in this section are of the views of run r25a (release 1.6), which
+figures in this section are of the views of run r26b (release 1.7), which
 its ``make signoff`` built and which are committed, except where a
 section names release 1.1's run r16.
 
@@ -216,7 +216,7 @@ and layer where it is placed (M4 and M5), and the VDD and VSS pins as the
 M9 straps at the chip grid's pitch of 24 um (10 VDD and 11 VSS straps). It
 obstructs M1 to M7 over the whole outline and, on M8, the 16 supply straps
 of the block. M9 carries only the supply pins. The netlist with physical
-cells holds 170,716 instances, of which 108,917 have no signal pin, and
+cells holds 168,258 instances, of which 105,960 have no signal pin, and
 8,344 scan flip-flops. The kit has one set of extraction rules, so the three
 SPEF files hold the same parasitics and the corners differ by their cell
 libraries only.
@@ -243,19 +243,19 @@ registers with the same mean arrival can differ in each by more than 1 ps.
 in one session for each corner and mode as in sign-off, and the SDC is
 built again whenever the netlist or the parasitics change. A top that
 instantiates the block puts the instance's name in front of the pin. The
-registers of run r25a are given in the following table, with the largest
+registers of run r26b are given in the following table, with the largest
 difference of their arrivals from those of sign-off's registers. Both modes
 give the same registers.
 
 ======== ============================================= ============================================= ===============
 Clock    Register of the hand-off SDC                  Sign-off's registers at SS and FF             Difference (ps)
 ======== ============================================= ============================================= ===============
-clk_core ``u_echo_filter/s1_x_q[45]$_DFF_P_``          ``u_tap_updater/tap[1].component[0]``         1.85
-                                                       ``.shifted[4]$_DFF_P_``
-                                                       ``u_tap_scheduler/cleared[2][114]``
-                                                       ``$_SDFFE_PP0P_``
-clk_cfg  ``u_reg_port/cfg_rdata[24]$_SDFFE_PN0P_``     ``u_reg_port/msg_data[3]$_DFFE_PP_``          0.05
-                                                       ``u_reg_port/cfg_rdata[13]$_SDFFE_PN0P_``
+clk_core ``u_tap_updater/tap[2].component[0]``         ``u_tap_scheduler/gen_wbq[2].data[73]``       0.64
+         ``.shifted[11]$_DFF_P_``                      ``$_DFF_P_``
+                                                       ``u_hist_reader/gen_entry[1].data[446]``
+                                                       ``$_DFF_P_``
+clk_cfg  ``u_reg_port/cfg_rdata[2]$_SDFFE_PN0P_``      ``u_reg_port/cfg_rdata[2]$_SDFFE_PN0P_`` at   0.00
+                                                       both corners
 ======== ============================================= ============================================= ===============
 
 ``make handoff-timing`` holds the hand-off SDC to sign-off. It times the
@@ -264,20 +264,15 @@ hand-off SDC of each mode in ``sta``, with the driving cell of the block's
 sign-off on the inputs so that both sides see the same transitions. It
 times the same netlist and SPEF with the flow's own constraints as sign-off
 reads them, and fails where the worst setup or hold slack of a port group
-differs from sign-off's by more than 1 ps. In run r25a the clk_core
-reference register misses sign-off's registers by 1.85 ps, so 32 port
-groups differ by up to 1.85 ps and the check fails (release notes, section
-9.3); it missed by 1.61 ps in run r24 and passed at 0.62 ps in run r21.
-Two registers, one matched on late arrivals for the setup of inputs and
-the hold of outputs and one on early arrivals for the rest, each came
-within 0.12 ps of sign-off's on r24's data, yet their port slacks missed
-sign-off's by up to 5.96 ps at SS, so that form was not kept. Nor was a
-pair of registers with every budget given against both (``-add_delay``):
-the timer kept one budget per clock (run record r25, section 5). The difference is far below any margin that the top budgets from. The sign-off figures equal
-those of the sign-off run's own reports wherever these name the port, which
-they do for every output.
+differs from sign-off's by more than 1 ps. In run r26b the clk_core
+reference register lies within 0.64 ps of sign-off's registers, every port
+group is within 0.65 ps of sign-off, and the check passes. It missed by
+1.85 ps in run r25 (release 1.6) and by 1.61 ps in run r24, where no
+register of the block came within 1 ps of sign-off's at both corners.
+Three other forms of the SDC were tried on those layouts and not kept
+(run record r25, section 5).The difference is far below any margin that the top budgets from.
 
-The following table gives the worst slack of each port group in run r25a,
+The following table gives the worst slack of each port group in run r26b,
 in ps, as sign-off times it, and the largest difference of the hand-off
 SDC's slack from it over the four figures of the row, positive where the
 hand-off SDC is looser.
@@ -285,26 +280,26 @@ hand-off SDC is looser.
 ==================================== ========== ======== ======= ======== ======= ==========
 Ports                                Mode       SS setup SS hold FF setup FF hold Difference
 ==================================== ========== ======== ======= ======== ======= ==========
-rx_tdata, rx_tuser, rx_tvalid        func       92.6     57.8    266.8    14.9    -1.85
-rx_tready                            func       340.4    170.2   440.8    91.2    1.85
-tx_tdata, tx_tuser, tx_tvalid        func       32.3     45.2    183.7    14.7    -1.85
-tx_tready                            func       210.2    162.1   297.9    93.9    1.85
-out_tready                           func       35.1     64.7    251.1    19.4    -1.85
-out_tdata, out_tuser, out_tvalid     func       286.5    101.4   379.9    52.8    1.85
-cfg_req, cfg_we, cfg_addr, cfg_wdata func       1718.7   45.5    1971.4   13.8    0.05
-cfg_ack, cfg_rdata                   func       2091.4   95.1    2192.9   47.3    -0.05
-scan_en, scan_in                     func       327.0    29.4    424.3    17.0    -1.85
-scan_out                             func       288.8    124.7   402.5    54.8    1.85
-rx_tdata, rx_tuser, rx_tvalid        scan_shift 2506.1   57.8    2680.2   14.9    -1.85
-rx_tready                            scan_shift 2753.8   170.2   2854.2   91.2    1.85
-tx_tdata, tx_tuser, tx_tvalid        scan_shift 2585.7   45.2    2737.1   14.7    -1.85
-tx_tready                            scan_shift 2763.7   162.1   2851.3   93.9    1.85
-out_tready                           scan_shift 2498.6   64.7    2714.5   19.4    -1.85
-out_tdata, out_tuser, out_tvalid     scan_shift 2749.9   101.4   2843.4   52.8    1.85
-cfg_req, cfg_we, cfg_addr, cfg_wdata scan_shift 2318.7   45.5    2571.4   13.8    0.05
-cfg_ack, cfg_rdata                   scan_shift 2691.4   95.1    2792.9   47.3    -0.05
-scan_en, scan_in                     scan_shift 1858.5   29.4    2304.5   17.0    -1.85
-scan_out                             scan_shift 2692.2   124.7   2780.4   54.8    1.85
+rx_tdata, rx_tuser, rx_tvalid        func       41.0     61.6    276.5    17.7    -0.64
+rx_tready                            func       385.8    126.7   463.5    73.1    0.64
+tx_tdata, tx_tuser, tx_tvalid        func       36.3     47.9    158.1    16.8    -0.64
+tx_tready                            func       212.2    156.9   297.2    95.9    0.64
+out_tready                           func       46.3     66.5    251.0    22.2    -0.65
+out_tdata, out_tuser, out_tvalid     func       264.3    102.9   376.3    53.8    -0.65
+cfg_req, cfg_we, cfg_addr, cfg_wdata func       1734.8   48.5    1981.3   16.1    0.00
+cfg_ack, cfg_rdata                   func       2068.5   97.0    2182.3   47.0    0.00
+scan_en, scan_in                     func       337.3    34.2    439.9    8.9     -0.64
+scan_out                             func       301.1    136.2   406.8    71.5    0.64
+rx_tdata, rx_tuser, rx_tvalid        scan_shift 2454.5   61.6    2690.0   17.7    -0.65
+rx_tready                            scan_shift 2799.3   126.7   2876.9   73.1    0.64
+tx_tdata, tx_tuser, tx_tvalid        scan_shift 2589.8   47.9    2711.6   16.8    -0.64
+tx_tready                            scan_shift 2765.6   156.9   2850.6   95.9    -0.65
+out_tready                           scan_shift 2509.7   66.5    2714.5   22.2    -0.64
+out_tdata, out_tuser, out_tvalid     scan_shift 2727.7   102.9   2839.7   53.8    0.65
+cfg_req, cfg_we, cfg_addr, cfg_wdata scan_shift 2334.8   48.5    2581.3   16.1    0.00
+cfg_ack, cfg_rdata                   scan_shift 2668.5   97.0    2782.3   47.0    0.00
+scan_en, scan_in                     scan_shift 1841.4   34.2    2241.9   8.9     -0.64
+scan_out                             scan_shift 2692.8   136.2   2781.1   71.5    -0.42
 ==================================== ========== ======== ======= ======== ======= ==========
 
 The SDC of the views first built from run r16 gave the budgets against the
@@ -335,7 +330,7 @@ identical, byte for byte, to those built with budgets against the clock
 pins.
 
 The following table gives the models of run r16 (release 1.1) beside the
-port budgets. The models of run r25a pass the project's models check, which
+port budgets. The models of run r26b pass the project's models check, which
 reads every arc at the specification's 5 fF load, and are not tabled here.
 An input figure is the setup and hold, in ps, before and after the rising
 edge at the block's clock pin. An output figure is the largest
@@ -618,14 +613,26 @@ the port budgets from is 282.5 ps at SS and 189.7 ps at FF, against 313.9
 and 213.1 ps in release 1.5, so a top that balances its own clock against
 the block's must take the timing models of release 1.6. The clock, power,
 drop and scan figures of sections 2, 4 and 5, the timing models and the
-hand-off SDC are those of run r25a (section 7).
+hand-off SDC were those of run r25a.
 
 14 Release 1.7
 ==============
 
-Release 1.7 applies, after the patches of release 1.5,
-``eco/host_queue/rtl.patch``, which makes a host tap write wait while two
-write-backs are queued and, at T = 4, gives the write-back queue a fourth
-entry (block specification, sections 5.2 and 5.8). No port, register or
-pin changes. Release 1.7's RTL has not yet been laid out, so the views and
-every figure of this document are release 1.6's (section 13).
+Release 1.7 is laid out again from its RTL (run r26b). ``make source``
+applies, after the patches of release 1.5, ``eco/host_queue/rtl.patch``,
+which makes a host tap write wait while two write-backs are queued and,
+at T = 4, gives the write-back queue a fourth entry (block specification,
+sections 5.2 and 5.8). At T = 3 the queue keeps three entries, and the
+scan chains hold the same 8,344 flip-flops as release 1.6. The function,
+the registers, ID version 0x02 and the latency of section 12.2 are
+release 1.6's.
+
+No port, register or pin changes, and the LEF is release 1.6's. The clock
+arrives earlier at every register: the mean arrival that sign-off counts
+the port budgets from is 266.9 ps at SS and 180.3 ps at FF, against 282.5
+and 189.7 ps in release 1.6, so a top that balances its own clock against
+the block's must take the timing models of release 1.7. The clock, power,
+drop and scan figures of sections 2, 4 and 5, the timing models and the
+hand-off SDC are those of run r26b (section 7). The four-state reset check
+of r26b's final netlist fails and its cause was not found (release notes,
+section 10.3).

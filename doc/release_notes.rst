@@ -6,9 +6,17 @@ Marapi-EC release notes
 ========
 
 Release 1.7 of ``marapi_ec`` mends the write-back queue of the tap
-scheduler for a host tap write at T = 4 (section 10). It is RTL, commit
-bb626cd, that has not yet been laid out, so it has no views or sign-off of
-its own; the last finished layout is release 1.6's.
+scheduler for a host tap write at T = 4 (section 10). It is the final
+database of run r26b, ``make signoff`` from a clean checkout of commit
+bb626cd into an empty build folder (runs/r26_signoff.rst), stopped once it
+had built its views. Its views are committed at 29a398f and the figures of
+its recording run at b5df8e5. The recording run (r26br, the sign-off
+command at 29a398f on r26b's database) ended SIGNOFF PASS with 29 checks
+passing. Setup at SS is +27.9 ps and hold at FF +8.9 ps, in both modes.
+The hand-off timing check passes, but the four-state reset check of the
+final netlist fails, and no single ``make signoff`` from a clean checkout
+of the release commit has run, so release 1.7 is not signed off (section
+10.3).
 
 Release 1.6 of ``marapi_ec`` is release 1.5's RTL laid out again with a
 faster clock gate tree. It is the final database of run r25, a single
@@ -91,9 +99,10 @@ the GDS, an abstract LEF with pins on M4 and M5 and supply pins on M9, the
 gate netlist with the scan chains stitched and a second one with physical
 cells, SPEF at SS, TT and FF, the SDC of each mode, and Liberty timing
 models at SS, TT and FF. The LEF under ``views/`` has been the same file
-since the hand-off views were first committed, and the three models are
-those of run r25a, which run r25's ``make signoff`` compared with its own
-build. Release 1.1's are in the history at its tag.
+since the hand-off views were first committed, and run r26b built it
+again unchanged. The three models are those of run r26b, which the
+recording run r26br compared with r26b's build. Release 1.1's are in the
+history at its tag.
 
 3 Figures of run r16
 ====================
@@ -436,19 +445,34 @@ The queue case of the bench at T = 4 gained a sweep of a host write over
 the cycles of a train symbol cut short, which fails on release 1.6 and
 passes on release 1.7 (run record r26, section 2). Run r26a laid out the
 first form of the patch, with four entries at every T, and was stopped in
-its ECO stage when CI measured 54.2% starting utilisation on that RTL.
-Release 1.7's RTL, commit bb626cd, has not yet been laid out. The last
-finished layout is release 1.6's (commit 0c2eb06, run r25).
+its ECO stage when CI measured 54.2% starting utilisation on that RTL. Run
+r26b is ``make signoff`` from a clean checkout of commit bb626cd into an
+empty build folder, with release 1.6's flow. It built its views, committed
+at 29a398f, and was then stopped, because its own sign-off would compare
+release 1.6's views. The recording run r26br at 29a398f ended SIGNOFF
+PASS, and its figures are committed at b5df8e5. The project's checks ran
+on r26b's database through ``make own-checks``.
 
 10.3 Known limitations
 ----------------------
 
 The following limitations are known.
 
-* Release 1.7's RTL has no layout, views or sign-off of its own yet.
+* The four-state reset check of the final netlist fails. In Icarus, with
+  the kit's cell models, ``rx_tready`` and ``out_tvalid`` stay unknown from
+  183 ns, once the register port has written the control values, and no
+  bin leaves. The check passes on the RTL, and the sign-off command's
+  gate-level runs of the same netlist from random and all-ones starts pass.
+  The cause was not found (run record r26, section 4). The item is
+  ``reset_xcheck_netlist`` in signoff/pending.
+* No single ``make signoff`` from a clean checkout of the release commit
+  has run: r26b's commit held release 1.6's views.
 * A start bin leaves 9 or 10 cycles after its transfer, against the limit
   of 8, when a host write's read holds tap macro 0 as the bin's read of
   word 0 comes. Random traffic with host writes showed it at T = 2, 3 and
   4, on release 1.6 as well; the committed tests do not reach it. It is
   ``latency_host`` in signoff/pending.
-* The limitations of release 1.6 stand (section 9.3).
+* The latency limits of release 1.5 stand (section 8.3): ``latency_wait``
+  in signoff/pending. The hand-off timing miss of release 1.6 is gone: on
+  r26b every port group is within 0.65 ps of sign-off.
+* The other limitations of section 8.3 stand, except the layout's.

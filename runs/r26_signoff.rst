@@ -14,6 +14,13 @@ r26a      ``make signoff`` from a clean checkout of 6e23e23 into an    stopped i
           empty build folder                                           route; routed base flow +10.3
                                                                        ps setup, -13.6 ps hold before
                                                                        the ECO stage, no DRC error
+r26b      ``make signoff`` from a clean checkout of bb626cd into an    stopped after its views and
+          empty build folder (3 h 23 min to its views)                 hand-off timing check, which
+                                                                       passed; its own sign-off would
+                                                                       compare release 1.6's views
+r26br     the recording run of the sign-off command on r26b's final    SIGNOFF PASS (29 passed;
+          database, from a checkout at 29a398f holding r26b's views    lock, frozen, antenna, levels
+                                                                       and record not applicable)
 ========= ============================================================ ==============================
 
 Run r26a laid out the first form of the patch, with four write-back queue
@@ -25,6 +32,26 @@ estimate before the route:
 .. code-block:: text
 
    eco after repair: setup 28.8 ps (0.0 ps total), hold 14.0 ps, 0 slew and capacitance pins over their limits
+
+Run r26b ran every stage of bb626cd at twelve threads. Its sign-off
+started with ``rebuilt`` failing on release 1.6's timing models, as it
+had to, and was stopped there. Commit 29a398f holds r26b's views, and the
+recording run r26br at that commit ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   SIGNOFF PASS marapi_ec: 29 passed; not applicable: lock, frozen, antenna, levels, record
+
+Its figures are committed at b5df8e5. The project's own checks ran on
+r26b's database through ``make own-checks``, with the extraction of
+r26b's first sign-off run (section 4).
+
+.. image:: r26b_layout.png
+   :width: 480
+
+.. image:: r26b_clocks.png
+   :width: 480
 
 2 The host write and the write-back queue
 =========================================
@@ -111,7 +138,87 @@ host write's read there (``lock[0]`` with ``host_rmw`` high and
 older than this mend and is listed in signoff/pending as
 ``latency_host``.
 
-3 What failed or was not checked
+3 Layout
+========
+
+The following table compares r26b's stages with those of run r25a
+(release 1.6).
+
+================================== ================ ================
+Figure                             r25a             r26b
+================================== ================ ================
+Setup after detailed placement     -4.7             -2.5
+(ps)
+Sinks after the tree stage's       280.9 to 310.2   266.6 to 299.0
+balancing, placement parasitics,
+SS (ps)
+Hold buffers of the tree stage     3,100            3,277
+Setup after global route (ps)      +12.3            +12.7
+Setup, routed base flow (ps)       +5.3             -27.1
+Sink arrivals in the ECO stage,    286.5 to 326.1   271.9 to 306.0
+SS (ps)
+Setup, final, sign-off (ps)        +21.4            +27.9
+Hold, final, sign-off (ps)         +10.0            +8.9
+Insertion and skew at SS (ps)      325.5 and 45.9   307.4 and 34.9
+Clock pin slew at TT (ps)          38.7             32.9
+Placed cells                       61,793           62,292
+Power at TT, workload (mW)         73.48            73.45
+Static drop, worst rail            0.77% (VDD)      0.87% (VSS)
+================================== ================ ================
+
+The routed base flow missed setup on the host's read data path, from tap
+macro 1's read data to ``tap_rdata``, by 27.1 ps. The ECO stage swapped
+197 cells of paths short of 25 ps to SLVT and repaired the rest by sizing,
+and the final sign-off finds +27.9 ps at SS on the same path. The ECO
+stage moved no launching register: one would have stood 75.2 um from the
+upper net's driver, and the other would have arrived before the earliest
+sink that the stage keeps.
+
+.. code-block:: text
+
+   eco before repair: setup -27.1 ps (-66.9 ps total), hold 4.2 ps, 0 slew and capacitance pins over their limits
+   eco_skew: launch u_tap_scheduler/pend_zero[2]$_DFF_P_ short by 11.4 ps: not moved (on clknet_3_7_0_clk_core_regs the register would stand 75.2 um from the driver, the net span 130.3 um)
+   eco after repair: setup 26.5 ps (0.0 ps total), hold 14.0 ps, 0 slew and capacitance pins over their limits
+
+4 Project checks
+================
+
+The project's checks ran through ``make own-checks`` on r26b's final
+database and netlist, with the extraction in ``signoff-extraction``,
+which ``make signoff`` writes before the views. The clock report:
+
+.. code-block:: text
+
+   SS      func        extracted SS.spef                    8246         307.4     34.9           37.8  PASS
+   TT      func        extracted TT.spef                    8246         244.4     33.7           32.9  PASS
+   FF      func        extracted FF.spef                    8246         213.9     35.8           31.5  PASS
+   CLOCK TREE PASS: insertion at most 350.0 ps and skew at most 80.0 ps at every corner and mode
+
+The SLVT share (2.7% of 62,292), scan shift (9 chains, 8,344 flip-flops),
+final floorplan check (53.4% from synthesis) and models check passed.
+``make handoff-timing`` in r26b's ``make signoff`` passed: the hand-off
+SDC names ``u_tap_updater/tap[2].component[0].shifted[11]`` for clk_core,
+at most 0.64 ps from sign-off's registers at SS and FF, and every port
+group lies within 0.65 ps of sign-off.
+
+The four-state reset check of the final netlist failed:
+
+.. code-block:: text
+
+   ERROR unknown control output at 183000: rx_tready x tx_tready 1 out_tvalid 0 cfg_ack 0
+   ERROR unknown control output at 186000: rx_tready x tx_tready 1 out_tvalid x cfg_ack 0
+   19074 samples, 18715 unknown, 0 outputs, scan_out unknown in 19074
+   XCHECK FAIL
+
+The resets are released at 36.4 ns, and the first unknown comes at 183 ns,
+after the register port's three writes (NBINS, STEP and CONTROL with
+ENABLE). The same check passes on the RTL in ``make test``, and the sign-off
+command's gate-level runs of the same final netlist, from three random
+starts and from all ones, passed in r26br. The cause was
+not found, and the item stands in signoff/pending as
+``reset_xcheck_netlist``.
+
+5 What failed or was not checked
 ================================
 
 * The depth of the write-back queue rests on the count of section 2, an
@@ -129,3 +236,10 @@ older than this mend and is listed in signoff/pending as
   of the queue case and two ``$display`` monitors to a copy of the patched
   tap scheduler.
 * The late start bins of the probe (``latency_host``) are not mended.
+* The four-state reset check of r26b's final netlist fails (section 4).
+* No ``make signoff`` from a clean checkout of the release commit ran; r26b
+  stopped at its own sign-off, and r26br is a recording run on its
+  database.
+* r26b's project checks read the extraction of its first sign-off run,
+  not that of a full sign-off run in the same folder, as ``make signoff``
+  would.

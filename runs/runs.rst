@@ -76,6 +76,9 @@ r25     16edf3a     GDS with ECO stage, +21.4      0           +10.0     0      
                     full sign-off
 r26a    6e23e23     ECO stage, stopped  +10.3      0           -13.6     0          0       -
                     in its route
+r26b    bb626cd     GDS with ECO stage, +27.9      0           +8.9      0          0       8,854
+                    views; sign-off by
+                    the recording run
 ======= =========== =================== ========== =========== ========= ========== ======= ===============
 
 Run r02 was placed from the working tree of commit 6a060bf, with the tap
@@ -166,8 +169,10 @@ PASS. r25 is make signoff from a clean checkout of 16edf3a into an empty
 build folder; it ended SIGNOFF PASS with r25a's figures, and its make
 signoff failed only on the hand-off timing check.
 
-Run r26a is recorded in runs/r26_signoff.rst. It is make signoff from a
+Runs r26a and r26b are recorded in runs/r26_signoff.rst. r26a is make signoff from a
 clean checkout of 6e23e23 into an empty build folder, stopped in the ECO
 stage's route because that commit's RTL missed the starting utilisation
 target; its figures are those of the routed base flow, before the ECO
-stage.
+stage. r26b is make signoff from a clean checkout of bb626cd into an empty
+build folder, stopped once it had built its views; its figures are those
+of its recording run r26br at 29a398f, which ended SIGNOFF PASS.
