@@ -463,8 +463,12 @@ The following limitations are known.
   183 ns, once the register port has written the control values, and no
   bin leaves. The check passes on the RTL, and the sign-off command's
   gate-level runs of the same netlist from random and all-ones starts pass.
-  The cause was not found (run record r26, section 4). The item is
-  ``reset_xcheck_netlist`` in signoff/pending.
+  The first unknown state is the tap scheduler's ``fetch_word[7]``: under
+  reset its next-state logic, as synthesis built it, is the flop's output
+  AND its inverse, which is 0 for either value but unknown in four-state
+  simulation (run record r26, section 4). Neither the check nor the
+  netlist was changed. The item is ``reset_xcheck_netlist`` in
+  signoff/pending.
 * No single ``make signoff`` from a clean checkout of the release commit
   has run: r26b's commit held release 1.6's views.
 * A start bin leaves 9 or 10 cycles after its transfer, against the limit

@@ -214,9 +214,22 @@ The resets are released at 36.4 ns, and the first unknown comes at 183 ns,
 after the register port's three writes (NBINS, STEP and CONTROL with
 ENABLE). The same check passes on the RTL in ``make test``, and the sign-off
 command's gate-level runs of the same final netlist, from three random
-starts and from all ones, passed in r26br. The cause was
-not found, and the item stands in signoff/pending as
-``reset_xcheck_netlist``.
+starts and from all ones, passed in r26br. The synthesised netlist of
+r26b (``1_2_yosys.v``) fails the check in the same way. A dump of the
+final netlist's simulation to 190 ns, traced back through the netlist
+from the first unknown states, leads to the tap scheduler's
+``fetch_word[7]``, whose output is unknown from the start and stays so
+through reset. Its D input under reset is:
+
+.. code-block:: text
+
+   _03590_ = OA21x2(A1 = q, A2 = 0, B = _11704_)     q: fetch_word[7]'s buffered QN, x
+   _11704_ = OAI21x1(A1 = 1, A2 = 1, B = q)          = NOT q
+
+that is q AND NOT q, which is 0 for either value of the flop, so the flop
+resets in a two-state simulation but stays X in a four-state one, and the
+unknown spreads from it once the block is enabled. The check was not changed and the netlist was not mended, so
+the item stands in signoff/pending as ``reset_xcheck_netlist``.
 
 5 What failed or was not checked
 ================================
