@@ -409,8 +409,8 @@ The following limitations are known.
   of registers, one matched on late and one on early arrivals, missed by
   up to 5.96 ps at SS on r24's data, and a pair given both budgets with
   ``-add_delay`` missed by 6.81 ps at SS on r25a's, because the timer kept
-  one budget per clock; neither was kept (run record r25, section 5). The item is ``handoff_timing`` in signoff/pending, so
-  release 1.6 is not signed off in full.
+  one budget per clock; neither was kept (run record r25, section 5). The item was ``handoff_timing`` in signoff/pending until
+  release 1.7, so release 1.6 is not signed off in full.
 * The latency limits of release 1.5 stand (section 8.3): ``latency_wait``
   in signoff/pending.
 * The other limitations of section 8.3 stand, except the layout's: the
