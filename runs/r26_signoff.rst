@@ -215,7 +215,8 @@ after the register port's three writes (NBINS, STEP and CONTROL with
 ENABLE). The same check passes on the RTL in ``make test``, and the sign-off
 command's gate-level runs of the same final netlist, from three random
 starts and from all ones, passed in r26br. The synthesised netlist of
-r26b (``1_2_yosys.v``) fails the check in the same way. A dump of the
+r26b (``1_2_yosys.v``) and the netlist of its routed base flow, before the
+ECO stage, fail the check in the same way. A dump of the
 final netlist's simulation to 190 ns, traced back through the netlist
 from the first unknown states, leads to the tap scheduler's
 ``fetch_word[7]``, whose output is unknown from the start and stays so
